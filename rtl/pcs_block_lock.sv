@@ -253,12 +253,17 @@ module pcs_block_lock (
     end
   end
 
-  // Checks start once reset has acted, because gate-level runs begin from random register states
+  // Checks start after 32 cycles of reset that follow a cycle without it. Gate-level runs begin
+  // from random register states, and the reset pipeline can then give a false reset of a cycle or
+  // two before the real one arrives.
   localparam logic [31:0] CHECKS_ARMED = 32'h5AC3_96E1;
+  localparam logic [32:0] RESET_SEEN = {1'b0, 32'hFFFF_FFFF};
+  logic [32:0] reset_history;
   logic [31:0] checks_armed;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    reset_history <= reset ? {reset_history[31:0], 1'b1} : '0;
+    if (reset_history == RESET_SEEN) begin
       checks_armed <= CHECKS_ARMED;
     end
   end

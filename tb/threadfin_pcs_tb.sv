@@ -73,8 +73,9 @@ module threadfin_pcs_tb;
   string test = "workload";
 
   // reset, driven by the tick from a schedule
+  // The first reset is long enough to arm the RTL's assertions, which wait for 32 cycles of it.
   int reset_at = 0;
-  int reset_len = 10;
+  int reset_len = 40;
   int low_run = 0;
   int high_run = 0;
 
