@@ -161,6 +161,10 @@ module pcs_cfg_decoder (
         if (target == TARGET_TOP && !cfg_rsp_valid) begin
           rsp_load = 1'b1;
           rsp_word = top_read_data;
+          // No response word has bit 27 set. Clearing it here too lets the decoder's own synthesis
+          // tie the bit off, as the flattened design does, instead of keeping a flop that can only
+          // ever load 0.
+          rsp_word[27] = 1'b0;
           remaining_next = remaining - 5'd1;
           state_next = last_word ? FINISH : READ_NEXT;
         end else if (issue) begin
