@@ -3,7 +3,7 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
-A second review of the plan added cases S1 to S4.
+A second review of the plan added cases S1 to S4, and a review of the power grid after the first routed partition added P1 to P3.
 Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run or script that covers it.
 Run names are the testbench's ``+test=`` values.
 
@@ -55,7 +55,7 @@ Run names are the testbench's ``+test=`` values.
      - The lower SRAM lies inside the M6 band, and feeding its 2.0 mW over M5 alone drops about 2.1% against the partition's share of 1.0%.
      - high
      - Partition M6 straps cross the band over the SRAM column only, and the band is about 40% of the height so a third of the M6 tracks stay free for the top.
-     - partition ``signoff run`` (ir), top global route of the crossing nets; the first routed partition dropped 5.09% at the spine-side edge of the band, so the fix is not yet enough and the row stays open
+     - partition ``signoff run`` (ir), top global route of the crossing nets; the first routed partition dropped 5.09% at the spine-side edge of the band, so this fix was replaced by P1
    * - R9
      - Latency counted from the first contributing word is 19 cycles at 8 GT/s, which no pipeline can meet.
      - medium
@@ -86,3 +86,19 @@ Run names are the testbench's ``+test=`` values.
      - high
      - Only the pattern search takes the new mode at once. The data path keeps the old mode, and the controller drains every complete row before the flush.
      - ``modes`` (no word lost or repeated in the drain)
+   * - P1
+     - With M6 straps only over the SRAM column, the rails at the spine-side edge of the band hang on 0.12 um M5 straps for about 22 um, and the partition drops 5.09% (35.6 mV) against its 1.0% share.
+     - high
+     - The partition's M6 straps cross the band at full width. A crossing wire of the top passes over the SRAM column of the partition that it crosses, where the straps stand anyway, so no whole track is lost. The strap offset keeps every pair wholly inside or outside the band, which leaves 584 of the partition's 1,721 M6 tracks free for the top (a third is 574).
+     - partition ``signoff run`` (ir), floorplan check script (band), top route of the crossing nets
+   * - P2
+     - The band check counted a track as free up to 0.032 um from a strap, where a top wire needs 0.088 um (0.072 um spacing to a wide wire and half its own width), so it overstated the free tracks by 20.
+     - medium
+     - The check takes 0.088 um.
+     - floorplan check script (band)
+   * - P3
+     - The partition's own IR analysis feeds every M6 strap along its length, but the die feeds it only where an M7 strap crosses. With M7 on a 10.8 um pitch, the run from the nearest M7 strap to the SRAM column (up to 6.8 um) was seen at neither level, about 0.5% of drop.
+     - medium
+     - The die's M7 straps are on a 5.4 um pitch, which puts a whole VDD and VSS pair over every SRAM column in both orientations.
+     - top ``signoff run`` (grid, ir)
+

@@ -446,7 +446,7 @@ Pins on the spine-side edge are on M4, which is horizontal, so mirroring keeps t
      - the partition's own
      - spine only
    * - M6
-     - the partition's own outside the crossing band, which is about 40% of the partition's height around its middle and holds no partition wires or straps except the straps over the SRAM column
+     - the partition's own outside the crossing band, which is about 40% of the partition's height around its middle and holds no partition signal wires, only the partition's M6 straps
      - spine, and the band over every partition
    * - M7
      - none
@@ -572,10 +572,17 @@ The partition's timing views are written from the same SDC without its driving c
 Power
 =====
 
-The partition grid has M1 and M2 followpins, M5 vertical straps and M6 horizontal straps outside the band and over the SRAM column, with its supply pins on M6.
-The SRAMs overlap the band, and feeding them over M5 alone would drop about 2% across the band, so the partition's M6 straps cross the band over the SRAM column only.
-The spine repeats this pattern.
-M7 vertical straps cross the whole die and reach the partitions' M6 pins, and M8 and M9 carry the die grid.
+The partition grid has M1 and M2 followpins, M5 vertical straps on a 5.4 um pitch and M6 horizontal straps on a 5.4 um pitch, with its supply pins on the M6 straps.
+The M6 straps cross the band at full width.
+A top wire that crosses a partition in the band also passes over that partition's SRAM column, where straps are needed anyway because the SRAMs overlap the band, so full-width straps cost the top no whole track.
+Their offset keeps every pair wholly inside or outside the band, which leaves 584 of the partition's 1,721 M6 tracks free for the top, against the 574 that make a third.
+A track counts as free when its centre is at least 0.088 um from a strap, which is the 0.072 um spacing to a wide wire and half the width of the top's wire.
+The first routed partition had M6 straps in the band only over the SRAM column, and its rails at the spine-side edge, fed over M5 alone for about 22 um, dropped 5.09% (run r05).
+
+The spine repeats the partition's pattern.
+M7 vertical straps on a 5.4 um pitch cross the whole die and reach the partitions' M6 pins, and M8 and M9 carry the die grid.
+The M7 pitch puts a whole VDD and VSS pair over every SRAM column in both orientations.
+This matters because the partition's own IR analysis feeds each M6 strap along its whole length, while the die feeds it only where M7 crosses.
 Supply is fed on M9 at the die's micro-bumps, modelled as VDD and VSS bumps alternating on a 40 um grid, each bump a 16 um pad of feed points on the straps under it.
 The static drop limit of 2.5% per rail is shared as 1.0% inside a partition and 1.5% at the top, since the drops of the two levels add.
 Each SRAM is taken as 2.0 mW at full activity, an estimate from its abstract model.

@@ -259,7 +259,7 @@ if {$level eq "pcs_lane_pair"} {
   }
   verdict keepouts [expr {[llength $problems] == 0 && [llength $srams]}] [expr {[llength $problems] ? [join $problems "; "] : "halos of $pair::sram_halo_x x $pair::sram_halo_y um blocked and free of rows"}]
 
-  # crossing band: a signal obstruction on M6 over the middle, and M6 straps there only over the SRAM column
+  # crossing band: a signal obstruction on M6 over the middle, and a third of the M6 tracks free of straps
   set band_low [expr {round($die_height * (1.0 - $band_share) / 2.0)}]
   set band_high [expr {$die_height - $band_low}]
   set slack [expr {round(0.1 * $dbu)}]
@@ -273,9 +273,7 @@ if {$level eq "pcs_lane_pair"} {
       set band_high [$box yMax]
     }
   }
-  set straps {}
   set occupied {}
-  set column_left [expr {$column_left - $halo_x}]
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
@@ -284,14 +282,15 @@ if {$level eq "pcs_lane_pair"} {
         }
         if {[$box yMax] > $band_low && [$box yMin] < $band_high} {
           lappend occupied [list [$box yMin] [$box yMax]]
-          if {[$box xMin] < $column_left} {
-            lappend straps "[$net getName] at y [um [$box yMin]]"
-          }
         }
       }
     }
   }
   lassign [track_grid M6] m6_offset m6_pitch
+
+  # A top wire on an M6 track keeps 0.072 um from a strap (the LEF's spacing for wires wider than
+  # 0.033 um) and is 0.032 um wide, so a track centre nearer than 0.088 um to a strap is lost.
+  set strap_clearance [expr {round(0.088 * $dbu)}]
   set all 0
   set free 0
   for {set y $m6_offset} {$y < $die_height} {incr y $m6_pitch} {
@@ -301,17 +300,16 @@ if {$level eq "pcs_lane_pair"} {
     }
     set clear 1
     foreach span $occupied {
-      if {$y >= [lindex $span 0] - $m6_pitch / 2 && $y <= [lindex $span 1] + $m6_pitch / 2} {
+      if {$y > [lindex $span 0] - $strap_clearance && $y < [lindex $span 1] + $strap_clearance} {
         set clear 0
         break
       }
     }
     incr free $clear
   }
-  verdict band [expr {$obstructed && [llength $straps] == 0 && $free * 3 >= $all}] \
-    [format "band %s to %s um %s, %d M6 straps outside the SRAM column%s, %d of %d M6 tracks free for the top" \
-    [um $band_low] [um $band_high] [expr {$obstructed ? "obstructed" : "not obstructed"}] [llength $straps] \
-    [expr {[llength $straps] ? " ([lindex $straps 0])" : ""}] $free $all]
+  verdict band [expr {$obstructed && $free * 3 >= $all}] \
+    [format "band %s to %s um %s, %d of %d M6 tracks free for the top" \
+    [um $band_low] [um $band_high] [expr {$obstructed ? "obstructed" : "not obstructed"}] $free $all]
 
   # pins: PHY on the south edge on M5, the rest on the spine (west) edge on M4 within the band
   set m5 [track_grid M5]

@@ -32,7 +32,9 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# This offset keeps every M6 pair wholly inside or outside the crossing band, so that no pair
+# at the band's edges takes tracks from the top.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.144
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -102,37 +104,14 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: SRAM column joined, with $joined vias between the SRAMs"
 
-# The band keeps M6 only over the SRAM column. pdngen can't stop a layer's straps in a region,
-# so we cut them and their M5-M6 vias afterwards.
-set low [expr {round($band_low * $dbu)}]
-set high [expr {round($band_high * $dbu)}]
-set cut 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box yMax] <= $low || [$box yMin] >= $high || [$box xMin] >= $column_left} {
-        continue
-      }
-      if {[$box isVia]} {
-        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-        if {[[$via getTopLayer] getName] eq "M6"} {
-          odb::dbSBox_destroy $box
-        }
-      } elseif {[[$box getTechLayer] getName] eq "M6"} {
-        if {[$box xMax] > $column_left} {
-          odb::dbSBox_create $swire $m6 $column_left [$box yMin] [$box xMax] [$box yMax] STRIPE
-        }
-        odb::dbSBox_destroy $box
-        incr cut
-      }
-    }
-  }
-}
-puts "pdn: $cut M6 straps cut back to the SRAM column in the band"
+# The M6 straps cross the band at full width. Every crossing wire of the top passes over the SRAM
+# column, where the straps stand anyway, so the top loses no whole track by it.
 
 # The spine-side pins run on M4 straight into the via stacks that the first strap column has at
 # every rail, so that column keeps no stack or pad below M5 within the band. Its rails there are
 # fed from the next column, 5.4 um in.
+set low [expr {round($band_low * $dbu)}]
+set high [expr {round($band_high * $dbu)}]
 set edge [expr {round(1.0 * $dbu)}]
 set removed 0
 foreach net_name {VDD VSS} {

@@ -17,7 +17,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+# The M7 pitch puts a whole VDD and VSS pair over every partition's SRAM column in both
+# orientations, because the partition's own IR analysis feeds each M6 strap along its length.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -169,6 +171,46 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "pdn: [llength $taken] M5 straps and $vias vias and pads taken out of the south strip beside PHY pins"
+
+# pdngen put a pin on every strap's end at the die's edge, and those of the band's M6 straps, cut
+# back at the outer partitions, now stand alone.
+set dropped 0
+foreach net_name {VDD VSS} {
+  set shapes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set bterm [$block findBTerm $net_name]
+  set kept {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set covered 0
+      foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2
+        if {$layer eq [$box getTechLayer] && [$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+          set covered 1
+          break
+        }
+      }
+      if {$covered} {
+        lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        incr dropped
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box $kept {
+    odb::dbBox_create $bpin {*}$box
+  }
+  $bpin setPlacementStatus FIRM
+}
+puts "pdn: $dropped supply pin shapes left without a strap taken out"
 
 # Bumps alternate VDD and VSS on a square grid. Each is a pad of feed points on the M9 straps of its
 # net under it, written for signoff's power sources.
