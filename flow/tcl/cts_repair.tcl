@@ -19,8 +19,8 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
-# Hold is repaired at both corners with 15 ps in hand, of which detailed routing and extraction
-# took 5 to 10 and a block's flat timing another 4 to 6.
+# Hold is repaired at both corners with 15 ps in hand, because routing and extraction took about
+# 5 ps of it in the partition, and flat timing takes a block another 4 to 6.
 repair_timing -hold -hold_margin 15 -setup_margin 10
 detailed_placement
 check_placement -verbose

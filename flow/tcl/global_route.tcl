@@ -22,9 +22,11 @@ global_route -congestion_report_file [file join $reports 5_1_congestion.rpt] -ve
 
 # repair on routed parasitics, rerouting only what moved
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+# Margins of 10% and 10 ps here left the top's extracted slews up to 34 ps over the limit on its
+# long crossings, and one hold path with 0.1 ps.
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 5
+repair_timing -hold -hold_margin 15 -setup_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports 5_1_congestion_repair.rpt]
