@@ -12,6 +12,19 @@ RTL_DIR ?= $(FLOW_REPO)/rtl
 # from a configuration file, so the list goes on ORFS's command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
+# A stage follows the content of its committed inputs, not their dates. Each input has a stamp
+# that is rewritten only when its hash changes, and make reads the stamp's date after the recipe.
+STAMPS := $(FLOW_BUILD_ROOT)/stamps
+hashed = $(patsubst $(FLOW_REPO)/%,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(FLOW_REPO)/$* | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 PAIR_BUILD := $(FLOW_BUILD_ROOT)/pcs_lane_pair
 TOP_BUILD := $(FLOW_BUILD_ROOT)/threadfin_pcs
 FLOW_RTL = $(wildcard $(RTL_DIR)/*.sv)
@@ -78,43 +91,43 @@ pair-final: $(PAIR_BUILD)/6_final.odb
 pair-gds: $(PAIR_BUILD)/6_final.gds
 pair-views: $(PAIR_BUILD)/views/pcs_lane_pair.lef
 
-$(PAIR_BUILD)/1_synth.v: $(FLOW_RTL) $(FLOW_REPO)/flow/pcs_lane_pair/config.mk $(PAIR_SDC)
+$(PAIR_BUILD)/1_synth.v: $(call hashed,$(FLOW_RTL)) $(call hashed,$(FLOW_REPO)/flow/pcs_lane_pair/config.mk) $(call hashed,$(PAIR_SDC))
 	$(call orfs_synth,pcs_lane_pair,$(PAIR_BUILD))
 
-$(PAIR_BUILD)/2_1_floorplan.odb: $(PAIR_BUILD)/1_synth.v $(FLOW_REPO)/flow/tcl/pair_floorplan.tcl $(PAIR_COMMON) $(PAIR_SDC)
+$(PAIR_BUILD)/2_1_floorplan.odb: $(PAIR_BUILD)/1_synth.v $(call hashed,$(FLOW_REPO)/flow/tcl/pair_floorplan.tcl) $(call hashed,$(PAIR_COMMON)) $(call hashed,$(PAIR_SDC))
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),pair_floorplan.tcl,2_1_floorplan)
 
-$(PAIR_BUILD)/2_2_taps.odb: $(PAIR_BUILD)/2_1_floorplan.odb $(FLOW_REPO)/flow/tcl/taps.tcl
+$(PAIR_BUILD)/2_2_taps.odb: $(PAIR_BUILD)/2_1_floorplan.odb $(call hashed,$(FLOW_REPO)/flow/tcl/taps.tcl)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),taps.tcl,2_2_taps)
 
-$(PAIR_BUILD)/2_3_pdn.odb: $(PAIR_BUILD)/2_2_taps.odb $(FLOW_REPO)/flow/tcl/pair_pdn.tcl
+$(PAIR_BUILD)/2_3_pdn.odb: $(PAIR_BUILD)/2_2_taps.odb $(call hashed,$(FLOW_REPO)/flow/tcl/pair_pdn.tcl)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),pair_pdn.tcl,2_3_pdn)
 
-$(PAIR_BUILD)/2_4_scan.odb: $(PAIR_BUILD)/2_3_pdn.odb $(FLOW_REPO)/flow/tcl/scan_swap.tcl
+$(PAIR_BUILD)/2_4_scan.odb: $(PAIR_BUILD)/2_3_pdn.odb $(call hashed,$(FLOW_REPO)/flow/tcl/scan_swap.tcl)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),scan_swap.tcl,2_4_scan)
 
-$(PAIR_BUILD)/3_1_global_place.odb: $(PAIR_BUILD)/2_4_scan.odb $(FLOW_REPO)/flow/tcl/global_place.tcl $(FLOW_REPO)/flow/tcl/parasitics.tcl
+$(PAIR_BUILD)/3_1_global_place.odb: $(PAIR_BUILD)/2_4_scan.odb $(call hashed,$(FLOW_REPO)/flow/tcl/global_place.tcl) $(call hashed,$(FLOW_REPO)/flow/tcl/parasitics.tcl)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),global_place.tcl,3_1_global_place)
 
-$(PAIR_BUILD)/3_2_scan_stitch.odb: $(PAIR_BUILD)/3_1_global_place.odb $(FLOW_REPO)/flow/tcl/scan_stitch.tcl
+$(PAIR_BUILD)/3_2_scan_stitch.odb: $(PAIR_BUILD)/3_1_global_place.odb $(call hashed,$(FLOW_REPO)/flow/tcl/scan_stitch.tcl)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),scan_stitch.tcl,3_2_scan_stitch)
 
-$(PAIR_BUILD)/3_3_place.odb: $(PAIR_BUILD)/3_2_scan_stitch.odb $(FLOW_REPO)/flow/tcl/place.tcl
+$(PAIR_BUILD)/3_3_place.odb: $(PAIR_BUILD)/3_2_scan_stitch.odb $(call hashed,$(FLOW_REPO)/flow/tcl/place.tcl)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),place.tcl,3_3_place)
 
-$(PAIR_BUILD)/4_1_cts.odb: $(PAIR_BUILD)/3_3_place.odb $(FLOW_REPO)/flow/tcl/pair_cts.tcl $(FLOW_REPO)/flow/tcl/parasitics.tcl
+$(PAIR_BUILD)/4_1_cts.odb: $(PAIR_BUILD)/3_3_place.odb $(call hashed,$(FLOW_REPO)/flow/tcl/pair_cts.tcl) $(call hashed,$(FLOW_REPO)/flow/tcl/parasitics.tcl)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),pair_cts.tcl,4_1_cts)
 
-$(PAIR_BUILD)/4_2_repair.odb: $(PAIR_BUILD)/4_1_cts.odb $(FLOW_REPO)/flow/tcl/cts_repair.tcl $(AFTER_CTS)
+$(PAIR_BUILD)/4_2_repair.odb: $(PAIR_BUILD)/4_1_cts.odb $(call hashed,$(FLOW_REPO)/flow/tcl/cts_repair.tcl) $(call hashed,$(AFTER_CTS))
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),cts_repair.tcl,4_2_repair)
 
-$(PAIR_BUILD)/5_1_grt.odb: $(PAIR_BUILD)/4_2_repair.odb $(FLOW_REPO)/flow/tcl/global_route.tcl $(AFTER_CTS)
+$(PAIR_BUILD)/5_1_grt.odb: $(PAIR_BUILD)/4_2_repair.odb $(call hashed,$(FLOW_REPO)/flow/tcl/global_route.tcl) $(call hashed,$(AFTER_CTS))
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),global_route.tcl,5_1_grt)
 
-$(PAIR_BUILD)/5_2_route.odb: $(PAIR_BUILD)/5_1_grt.odb $(FLOW_REPO)/flow/tcl/detail_route.tcl
+$(PAIR_BUILD)/5_2_route.odb: $(PAIR_BUILD)/5_1_grt.odb $(call hashed,$(FLOW_REPO)/flow/tcl/detail_route.tcl)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),detail_route.tcl,5_2_route)
 
-$(PAIR_BUILD)/6_final.odb: $(PAIR_BUILD)/5_2_route.odb $(FLOW_REPO)/flow/tcl/final.tcl $(AFTER_CTS)
+$(PAIR_BUILD)/6_final.odb: $(PAIR_BUILD)/5_2_route.odb $(call hashed,$(FLOW_REPO)/flow/tcl/final.tcl) $(call hashed,$(AFTER_CTS))
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),final.tcl,6_final)
 
 $(PAIR_BUILD)/6_final.gds: $(PAIR_BUILD)/6_final.odb
@@ -124,12 +137,12 @@ $(PAIR_BUILD)/6_final.gds: $(PAIR_BUILD)/6_final.odb
 # block views. CI takes them from the placed partition, because routing does not fit its time.
 PAIR_VIEWS_FROM ?= routed
 ifeq ($(PAIR_VIEWS_FROM),placed)
-$(PAIR_BUILD)/views/pcs_lane_pair.lef: $(PAIR_BUILD)/3_3_place.odb $(FLOW_REPO)/flow/tcl/pair_views_placed.tcl $(PAIR_SDC)
+$(PAIR_BUILD)/views/pcs_lane_pair.lef: $(PAIR_BUILD)/3_3_place.odb $(call hashed,$(FLOW_REPO)/flow/tcl/pair_views_placed.tcl) $(call hashed,$(PAIR_SDC))
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),pair_views_placed.tcl,4_views_FF,FLOW_CORNER=FF)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),pair_views_placed.tcl,4_views_TT,FLOW_CORNER=TT)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),pair_views_placed.tcl,4_views_SS,FLOW_CORNER=SS)
 else
-$(PAIR_BUILD)/views/pcs_lane_pair.lef: $(PAIR_BUILD)/6_final.odb $(FLOW_REPO)/flow/tcl/pair_views.tcl $(PAIR_SDC)
+$(PAIR_BUILD)/views/pcs_lane_pair.lef: $(PAIR_BUILD)/6_final.odb $(call hashed,$(FLOW_REPO)/flow/tcl/pair_views.tcl) $(call hashed,$(PAIR_SDC))
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),pair_views.tcl,4_views_FF,FLOW_CORNER=FF)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),pair_views.tcl,4_views_TT,FLOW_CORNER=TT)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),pair_views.tcl,4_views_SS,FLOW_CORNER=SS)
@@ -170,44 +183,44 @@ top-gds: $(TOP_BUILD)/6_final.gds
 
 PAIR_VIEWS = $(PAIR_BUILD)/views/pcs_lane_pair.lef
 
-$(TOP_BUILD)/1_synth.v: $(FLOW_RTL) $(FLOW_REPO)/flow/threadfin_pcs/config.mk $(TOP_SDC) $(PAIR_VIEWS)
+$(TOP_BUILD)/1_synth.v: $(call hashed,$(FLOW_RTL)) $(call hashed,$(FLOW_REPO)/flow/threadfin_pcs/config.mk) $(call hashed,$(TOP_SDC)) $(PAIR_VIEWS)
 	$(call orfs_synth,threadfin_pcs,$(TOP_BUILD))
 
-$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(FLOW_REPO)/flow/tcl/top_floorplan.tcl $(TOP_COMMON) $(TOP_SDC)
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(call hashed,$(FLOW_REPO)/flow/tcl/top_floorplan.tcl) $(call hashed,$(TOP_COMMON)) $(call hashed,$(TOP_SDC))
 	$(call stage,threadfin_pcs,$(TOP_BUILD),top_floorplan.tcl,2_1_floorplan)
 
-$(TOP_BUILD)/2_2_taps.odb: $(TOP_BUILD)/2_1_floorplan.odb $(FLOW_REPO)/flow/tcl/taps.tcl
+$(TOP_BUILD)/2_2_taps.odb: $(TOP_BUILD)/2_1_floorplan.odb $(call hashed,$(FLOW_REPO)/flow/tcl/taps.tcl)
 	$(call stage,threadfin_pcs,$(TOP_BUILD),taps.tcl,2_2_taps)
 
-$(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_taps.odb $(FLOW_REPO)/flow/tcl/top_pdn.tcl
+$(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_taps.odb $(call hashed,$(FLOW_REPO)/flow/tcl/top_pdn.tcl)
 	$(call stage,threadfin_pcs,$(TOP_BUILD),top_pdn.tcl,2_3_pdn)
 
-$(TOP_BUILD)/2_4_scan.odb: $(TOP_BUILD)/2_3_pdn.odb $(FLOW_REPO)/flow/tcl/scan_swap.tcl
+$(TOP_BUILD)/2_4_scan.odb: $(TOP_BUILD)/2_3_pdn.odb $(call hashed,$(FLOW_REPO)/flow/tcl/scan_swap.tcl)
 	$(call stage,threadfin_pcs,$(TOP_BUILD),scan_swap.tcl,2_4_scan)
 
-$(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_4_scan.odb $(FLOW_REPO)/flow/tcl/global_place.tcl $(FLOW_REPO)/flow/tcl/parasitics.tcl \
-  $(FLOW_REPO)/flow/tcl/top_latency.tcl $(PAIR_VIEWS)
+$(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_4_scan.odb $(call hashed,$(FLOW_REPO)/flow/tcl/global_place.tcl) $(call hashed,$(FLOW_REPO)/flow/tcl/parasitics.tcl) \
+  $(call hashed,$(FLOW_REPO)/flow/tcl/top_latency.tcl) $(PAIR_VIEWS)
 	$(call stage,threadfin_pcs,$(TOP_BUILD),global_place.tcl,3_1_global_place)
 
-$(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/3_1_global_place.odb $(FLOW_REPO)/flow/tcl/scan_stitch.tcl
+$(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/3_1_global_place.odb $(call hashed,$(FLOW_REPO)/flow/tcl/scan_stitch.tcl)
 	$(call stage,threadfin_pcs,$(TOP_BUILD),scan_stitch.tcl,3_2_scan_stitch)
 
-$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(FLOW_REPO)/flow/tcl/place.tcl $(FLOW_REPO)/flow/tcl/top_latency.tcl
+$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(call hashed,$(FLOW_REPO)/flow/tcl/place.tcl) $(call hashed,$(FLOW_REPO)/flow/tcl/top_latency.tcl)
 	$(call stage,threadfin_pcs,$(TOP_BUILD),place.tcl,3_3_place)
 
-$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_place.odb $(FLOW_REPO)/flow/tcl/top_cts.tcl $(FLOW_REPO)/flow/tcl/parasitics.tcl
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_place.odb $(call hashed,$(FLOW_REPO)/flow/tcl/top_cts.tcl) $(call hashed,$(FLOW_REPO)/flow/tcl/parasitics.tcl)
 	$(call stage,threadfin_pcs,$(TOP_BUILD),top_cts.tcl,4_1_cts)
 
-$(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_1_cts.odb $(FLOW_REPO)/flow/tcl/cts_repair.tcl $(AFTER_CTS)
+$(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_1_cts.odb $(call hashed,$(FLOW_REPO)/flow/tcl/cts_repair.tcl) $(call hashed,$(AFTER_CTS))
 	$(call stage,threadfin_pcs,$(TOP_BUILD),cts_repair.tcl,4_2_repair)
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_repair.odb $(FLOW_REPO)/flow/tcl/global_route.tcl $(AFTER_CTS)
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_repair.odb $(call hashed,$(FLOW_REPO)/flow/tcl/global_route.tcl) $(call hashed,$(AFTER_CTS))
 	$(call stage,threadfin_pcs,$(TOP_BUILD),global_route.tcl,5_1_grt)
 
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(FLOW_REPO)/flow/tcl/detail_route.tcl
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call hashed,$(FLOW_REPO)/flow/tcl/detail_route.tcl)
 	$(call stage,threadfin_pcs,$(TOP_BUILD),detail_route.tcl,5_2_route)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(FLOW_REPO)/flow/tcl/final.tcl $(AFTER_CTS)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(call hashed,$(FLOW_REPO)/flow/tcl/final.tcl) $(call hashed,$(AFTER_CTS))
 	$(call stage,threadfin_pcs,$(TOP_BUILD),final.tcl,6_final)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(PAIR_BUILD)/6_final.gds
@@ -216,3 +229,35 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(PAIR_BUILD)/6_final.gds
 top-check: $(TOP_BUILD)/3_3_place.odb
 	cd $(FLOW_REPO) && CHECK_LEVEL=threadfin_pcs CHECK_DB=$< FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|Error|\[ERROR)|passed, ' ; exit $${PIPESTATUS[0]}
+
+# Hand-off views of both levels, gathered in build/views. The Liberty views of each level are
+# written one corner a session.
+VIEWS := $(FLOW_REPO)/build/views
+
+.PHONY: views top-handoff pair-handoff
+views: pair-handoff top-handoff
+	mkdir -p $(VIEWS)/pcs_lane_pair $(VIEWS)/threadfin_pcs
+	cp $(PAIR_BUILD)/6_final.gds $(PAIR_BUILD)/6_final.v $(PAIR_BUILD)/6_final.spef $(PAIR_BUILD)/handoff/* \
+	  $(FLOW_REPO)/flow/pcs_lane_pair/pcs_lane_pair.budget.toml $(VIEWS)/pcs_lane_pair/
+	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/handoff/* $(VIEWS)/threadfin_pcs/
+	cd $(VIEWS) && for level in pcs_lane_pair threadfin_pcs; do \
+	  for suffix in .gds .v .spef; do mv $$level/6_final$$suffix $$level/$$level$$suffix; done; done
+	@ls -l $(VIEWS)/*
+
+pair-handoff: $(PAIR_BUILD)/handoff/pcs_lane_pair.lef
+top-handoff: $(TOP_BUILD)/handoff/threadfin_pcs.lef
+
+$(PAIR_BUILD)/handoff/pcs_lane_pair.lef: $(PAIR_BUILD)/6_final.gds $(call hashed,$(FLOW_REPO)/flow/tcl/handoff.tcl) $(call hashed,$(PAIR_SDC))
+	$(call stage,pcs_lane_pair,$(PAIR_BUILD),handoff.tcl,7_handoff_FF,FLOW_CORNER=FF)
+	$(call stage,pcs_lane_pair,$(PAIR_BUILD),handoff.tcl,7_handoff_TT,FLOW_CORNER=TT)
+	$(call stage,pcs_lane_pair,$(PAIR_BUILD),handoff.tcl,7_handoff_SS,FLOW_CORNER=SS)
+	$(call stage,pcs_lane_pair,$(PAIR_BUILD),handoff.tcl,7_handoff_func,FLOW_CORNER=SS FLOW_SDC_MODE=func)
+	$(call stage,pcs_lane_pair,$(PAIR_BUILD),handoff.tcl,7_handoff_shift,FLOW_CORNER=SS FLOW_SDC_MODE=shift)
+
+$(TOP_BUILD)/handoff/threadfin_pcs.lef: $(TOP_BUILD)/6_final.gds $(call hashed,$(FLOW_REPO)/flow/tcl/handoff.tcl) $(call hashed,$(TOP_SDC))
+	$(call stage,threadfin_pcs,$(TOP_BUILD),handoff.tcl,7_handoff_FF,FLOW_CORNER=FF)
+	$(call stage,threadfin_pcs,$(TOP_BUILD),handoff.tcl,7_handoff_TT,FLOW_CORNER=TT)
+	$(call stage,threadfin_pcs,$(TOP_BUILD),handoff.tcl,7_handoff_SS,FLOW_CORNER=SS)
+	$(call stage,threadfin_pcs,$(TOP_BUILD),handoff.tcl,7_handoff_func,FLOW_CORNER=SS FLOW_SDC_MODE=func)
+	$(call stage,threadfin_pcs,$(TOP_BUILD),handoff.tcl,7_handoff_shift,FLOW_CORNER=SS FLOW_SDC_MODE=shift)
+
