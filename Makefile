@@ -6,6 +6,7 @@ JOBS ?= 8
 FUNCTION_JOBS ?= 4
 
 .PHONY: all test ci ci-function ci-layout bench mutants coverage early early-pair early-top xprop clean
+.PHONY: signoff signoff-scripts scan-final xprop-final flat ir-sum
 
 all: test
 
@@ -40,6 +41,31 @@ early-top: top-synth
 
 xprop: pair-synth top-synth
 	scripts/reset_xprop.sh
+
+# Full sign-off from the committed files, outside CI: both levels to GDS, the sign-off command on
+# each, and the project's own checks on the final layouts. It takes hours. Every check runs even
+# when an earlier one fails, and the target fails if any did.
+signoff: pair-gds pair-views top-gds
+	status=0; \
+	$(SIGNOFF) run signoff/pcs_lane_pair.toml --out build/signoff/pcs_lane_pair -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/threadfin_pcs.toml --out build/signoff/threadfin_pcs -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
+	exit $$status
+
+signoff-scripts: check-floorplan top-check scan-final xprop-final flat ir-sum
+
+# Both read the sign-off runs of the two levels above: their parasitics, and their IR figures.
+flat: pair-final top-final
+	FLOW_HOME=$(FLOW_HOME) PAIR_SIGNOFF=build/signoff/pcs_lane_pair TOP_SIGNOFF=build/signoff/threadfin_pcs scripts/flat_timing.sh
+
+ir-sum:
+	PAIR_SIGNOFF=build/signoff/pcs_lane_pair TOP_SIGNOFF=build/signoff/threadfin_pcs scripts/ir_sum.sh
+
+scan-final: pair-final top-final
+	PAIR_DB=build/flow/pcs_lane_pair/6_final.odb TOP_DB=build/flow/threadfin_pcs/6_final.odb scripts/scan_shift.sh
+
+xprop-final: pair-final top-final
+	PAIR_NETLIST=build/flow/pcs_lane_pair/6_final.v TOP_NETLIST=build/flow/threadfin_pcs/6_final.v scripts/reset_xprop.sh
 
 -include flow/flow.mk
 
