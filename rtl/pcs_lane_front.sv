@@ -144,7 +144,19 @@ module pcs_lane_front (
     end
   end
 
-  // The tracker corrects the pointer in the idle cycle that 128b/130b guarantees after every word
-  half_rate: assert property (@(posedge clk) reset || checks_armed != CHECKS_ARMED || !(skp_step && in_valid && !in_stop && run));
+  // The tracker corrects the pointer in the idle cycle that 128b/130b guarantees after every word.
+  // A new stream can start a few cycles before its mode change reaches the lane, and the flush then
+  // discards those words, so a word without its idle cycle is reported only when no mode change or
+  // stop reaches the lane within the 8 cycles after it.
+  logic [7:0] rate_missed;
+  logic [7:0] mode_changing;
+
+  always_ff @(posedge clk) begin
+    rate_missed <= {rate_missed[6:0], skp_step && in_valid && !in_stop && run};
+    mode_changing <= {mode_changing[6:0], search_mode != path_mode || in_stop};
+  end
+
+  half_rate: assert property (@(posedge clk) reset || checks_armed != CHECKS_ARMED || search_mode != path_mode
+    || !(rate_missed[7] && mode_changing == '0));
 
 endmodule

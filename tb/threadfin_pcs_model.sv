@@ -280,7 +280,10 @@ package threadfin_pcs_model;
     int skp_run;
     int am_miss;
     int am_pos;
+    int loss_slack;
+    bit am_found;
     bit block_mark;
+    bit block_optional;
     int stop_cyc;
     int start_hi_cyc;
     bit seen_mark;
@@ -691,6 +694,9 @@ package threadfin_pcs_model;
       skp_run = 0;
       am_miss = 0;
       am_pos = 1 % am_spacing;
+      loss_slack = -1;
+      am_found = 0;
+      block_optional = 0;
       sds_seen = 0;
     endfunction
 
@@ -730,6 +736,7 @@ package threadfin_pcs_model;
     // Header and marker rules at the first word of a block; returns 0 when the block is not written
     function bit block_check(tx_unit t, int c);
       block_mark = 0;
+      block_optional = 0;
       case (rx_mode)
         0, 2: begin
           if (t.header == 2'b00 || t.header == 2'b11) begin
@@ -743,16 +750,34 @@ package threadfin_pcs_model;
             bad_run = 0;
         end
         3: begin
+          // The block counts markers from its first written block, which may be the second or third after the
+          // lock marker. Until a marker restarts the count, a loss may come up to 2 blocks late, so the block
+          // where the count runs out and the next one may still be written.
+          if (loss_slack == 0) begin
+            loss_slack = -1;
+            lose();
+            return 0;
+          end
+          if (loss_slack > 0) begin
+            loss_slack--;
+            block_optional = 1;
+            return 1;
+          end
           if (am_pos == 0) begin
             if (t.header == 2'b00 && is_am(t.line[0], am_code)) begin
               am_miss = 0;
+              am_found = 1;
               block_mark = 1;
             end
             else begin
               am_miss++;
-              if (am_miss >= limit()) begin
+              if (am_miss >= limit() && am_found) begin
                 lose();
                 return 0;
+              end
+              if (am_miss >= limit()) begin
+                loss_slack = 1;
+                block_optional = 1;
               end
             end
           end
@@ -866,7 +891,7 @@ package threadfin_pcs_model;
       // drain up to the end of the flush.
       e.in_window = blocks <= 3 || c <= start_hi_cyc;
       e.may_start = bs && e.in_window;
-      e.optional = stop_cyc >= 0 && c > stop_cyc;
+      e.optional = (stop_cyc >= 0 && c > stop_cyc) || block_optional;
       e.wild = 0;
       // Words before the lane's first mark leave at once; later ones may wait for the other lanes.
       e.prompt = !seen_mark && !mk;

@@ -109,6 +109,7 @@ module threadfin_pcs_tb;
   int early_spacing = 80;
   int early_periods = 3;
   int early_skew[LANES];
+  int early_gap = 0;
 
   int cut_all_at = -1;
   int worst_relock = -1;
@@ -186,8 +187,20 @@ module threadfin_pcs_tb;
       switch_cut_at = n + 1 + switch_hold;
   endfunction
 
-  // The new stream starts with a marker on lane 0 in the cycle after the packet
+  // The new stream starts with a marker on lane 0 in the cycle after the packet. A flit stream starts with
+  // EIEOS early_gap cycles later instead (0 unless +early_gap is given). The training runs on well past the
+  // flush, so that SDS is written.
   function automatic void early_stream(int n);
+    if (next_mode == 1) begin
+      foreach (lanes[l]) begin
+        lanes[l].set_rate(1, 1, 0, 0);
+        lanes[l].push_junk(early_skew[l] * 64 + $urandom_range(63));
+      end
+      stall(8'hFF, n + 1, n + 1 + early_gap);
+      pcie_training(1, 33, 0);
+      pcie_data(1400, 24);
+      return;
+    end
     foreach (lanes[l]) begin
       lanes[l].set_rate(83, 100, l == 0 ? 100 : $urandom_range(99), 0);
       lanes[l].push_junk(early_skew[l] * 64);
@@ -1049,7 +1062,7 @@ module threadfin_pcs_tb;
       string what;
       next = order[i];
       spacing = next == 2 ? 260 : 80;
-      at_once = next == 3 && mode != 0;
+      at_once = next == 3;
       if (at_once && mode == 1)
         spacing = 1100;
       what = $sformatf("mode %0d to %0d", mode, next);
@@ -1081,12 +1094,40 @@ module threadfin_pcs_tb;
       wait_cycles(300);
       mode = next;
     end
+
+    // 128b/130b to flit mode with EIEOS in the drain, while the lanes are still locked in 128b/130b
+    switch_mode(0, 8'hFF);
+    wait_until_cycle(switch_cycle + GAP);
+    start_stream(0, 0);
+    wait_aligned(switch_phase, 5000, "mode 1 to 0");
+    check_relock("mode 1 to 0");
+    wait_cycles(300);
+    foreach (early_skew[l])
+      early_skew[l] = $urandom_range(2);
+    switch_mode(1, 8'hFF, 1);
+    wait_aligned(switch_phase, 5000, "mode 0 to 1 (EIEOS in the drain)");
+    check_relock("mode 0 to 1 (EIEOS in the drain)");
+    wait_cycles(300);
+
+    // A marker found in the drain is pending when a second packet changes the mode again
+    reg_write1(15, 3, 1100);
+    early_spacing = 1100;
+    early_periods = 1;
+    foreach (early_skew[l])
+      early_skew[l] = 0;
+    switch_mode(3, 8'hFF, 1);
+    switch_mode(1, 8'hFF);
+    wait_until_cycle(switch_cycle + GAP);
+    start_stream(1, 0);
+    wait_aligned(switch_phase, 5000, "mode 1 to 3, restarted to 1 with a pending lock");
+    check_relock("mode 1 to 3, restarted to 1 with a pending lock");
+    wait_cycles(300);
     $display("FIGURE relock_cycles %0d", worst_relock);
     finish_run();
   endtask
 
   task automatic run_lockloss();
-    max_cycles = 30000;
+    max_cycles = 36000;
     random_seeds();
 
     // 128b/130b: long L0 run, then bad headers below and at LOSS_LIMIT
@@ -1175,6 +1216,28 @@ module threadfin_pcs_tb;
     wait_idle(4000);
     wait_cycles(40);
     expect_reg(0, 4, 0, 32'hFF, "lanes after one bad header at LOSS_LIMIT 0");
+    check_all_registers();
+
+    // 256b/257b: no marker after the lock marker, then a relock
+    switch_mode(3, 8'hFF);
+    reg_write1(15, 3, 80);
+    reg_write1(15, 4, 3);
+    wait_until_cycle(switch_cycle + GAP);
+    set_rates(83, 100, 0);
+    random_prefix(20);
+    push_all(unit(U_AM));
+    for (int b = 0; b < 3 * 80 + 20; b++)
+      push_all(unit($urandom_range(99) < 50 ? U_CTRL : U_DATA));
+    wait_idle(3000);
+    wait_cycles(40);
+    expect_reg(0, 4, 0, 32'hFFFF, "lanes with no marker after the lock marker");
+    check_all_registers();
+    random_prefix(20);
+    eth_stream(3, 3, 80, 50);
+    wait_aligned(switch_phase, 3000, "relock after missing markers");
+    wait_idle(3000);
+    wait_cycles(40);
+    check_status(8'hFF, 1, "relock after missing markers");
     check_all_registers();
     finish_run();
   endtask
@@ -1416,8 +1479,11 @@ module threadfin_pcs_tb;
       expect_reg(p, 5, 32'hF, 32'hF, "LANE_STATUS after SDS");
     check_status(8'hFF, 1, "flit data");
 
+    // The 128b/130b link runs on the reversed map. Its early rows carry different marks on every lane.
     switch_mode(0, 8'hFF);
     wait_cycles(GAP);
+    reg_write1(0, 3, LANE_MAP_RESET | 32'h0100_0000);
+    scoreboard.lane_map = top_reg[3][24:0];
     set_rates(1, 2, 1);
     random_prefix(40);
     pcie_training(4, 33, 1);
@@ -1683,6 +1749,7 @@ module threadfin_pcs_tb;
     reset_mirror();
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("max_print=%d", scoreboard.max_print));
+    void'($value$plusargs("early_gap=%d", early_gap));
     wait_until_cycle(reset_at + reset_len + 4);
     case (test)
       "workload": run_workload();
