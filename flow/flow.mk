@@ -29,7 +29,8 @@ PAIR_BUILD := $(FLOW_BUILD_ROOT)/pcs_lane_pair
 TOP_BUILD := $(FLOW_BUILD_ROOT)/threadfin_pcs
 FLOW_RTL = $(wildcard $(RTL_DIR)/*.sv)
 
-# $(call orfs_synth,level,build)
+# $(call orfs_synth,level,build). The netlist is replaced only when it changes, so that an edit
+# that synthesis drops, such as an assertion, leaves the later stages as they are.
 define orfs_synth
 	mkdir -p $(2)
 	MAKEFLAGS= /usr/bin/time -f "$(1) synth: %e s" -a -o $(2)/times.txt \
@@ -37,8 +38,10 @@ define orfs_synth
 	  WORK_HOME=$(2)/orfs FLOW_REPO=$(FLOW_REPO) RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) \
 	  PAIR_BUILD=$(PAIR_BUILD) DONT_USE_CELLS='$(FLOW_DONT_USE)' synth > $(2)/1_synth.log 2>&1 \
 	  || (tail -30 $(2)/1_synth.log; exit 1)
-	cp $(2)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(2)/1_synth.v
 	cp $(2)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(2)/1_synth_stat.txt
+	cmp -s $(2)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(2)/1_synth.v \
+	  || cp $(2)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(2)/1_synth.v
+	touch $(2)/1_synth.done
 endef
 
 # $(call stage,level,build,script,log[,more environment])
@@ -91,7 +94,9 @@ pair-final: $(PAIR_BUILD)/6_final.odb
 pair-gds: $(PAIR_BUILD)/6_final.gds
 pair-views: $(PAIR_BUILD)/views/pcs_lane_pair.lef
 
-$(PAIR_BUILD)/1_synth.v: $(call hashed,$(FLOW_RTL)) $(call hashed,$(FLOW_REPO)/flow/pcs_lane_pair/config.mk) $(call hashed,$(PAIR_SDC))
+$(PAIR_BUILD)/1_synth.v: $(PAIR_BUILD)/1_synth.done ;
+
+$(PAIR_BUILD)/1_synth.done: $(call hashed,$(FLOW_RTL)) $(call hashed,$(FLOW_REPO)/flow/pcs_lane_pair/config.mk) $(call hashed,$(PAIR_SDC))
 	$(call orfs_synth,pcs_lane_pair,$(PAIR_BUILD))
 
 $(PAIR_BUILD)/2_1_floorplan.odb: $(PAIR_BUILD)/1_synth.v $(call hashed,$(FLOW_REPO)/flow/tcl/pair_floorplan.tcl) $(call hashed,$(PAIR_COMMON)) $(call hashed,$(PAIR_SDC))
@@ -183,7 +188,9 @@ top-gds: $(TOP_BUILD)/6_final.gds
 
 PAIR_VIEWS = $(PAIR_BUILD)/views/pcs_lane_pair.lef
 
-$(TOP_BUILD)/1_synth.v: $(call hashed,$(FLOW_RTL)) $(call hashed,$(FLOW_REPO)/flow/threadfin_pcs/config.mk) $(call hashed,$(TOP_SDC)) $(PAIR_VIEWS)
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.done ;
+
+$(TOP_BUILD)/1_synth.done: $(call hashed,$(FLOW_RTL)) $(call hashed,$(FLOW_REPO)/flow/threadfin_pcs/config.mk) $(call hashed,$(TOP_SDC)) $(PAIR_VIEWS)
 	$(call orfs_synth,threadfin_pcs,$(TOP_BUILD))
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(call hashed,$(FLOW_REPO)/flow/tcl/top_floorplan.tcl) $(call hashed,$(TOP_COMMON)) $(call hashed,$(TOP_SDC))
