@@ -52,7 +52,7 @@ signoff: pair-gds pair-views top-gds
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
 	exit $$status
 
-signoff-scripts: check-floorplan top-check scan-final xprop-final flat ir-sum
+signoff-scripts: check-floorplan top-check check-power-sources scan-final xprop-final flat ir-sum
 
 # Both read the sign-off runs of the two levels above: their parasitics, and their IR figures.
 flat: pair-final top-final
