@@ -89,45 +89,9 @@ foreach corner $corners {
   dict set insertion $corner [expr {($early + $late) / 2.0}]
 }
 
-# The mean arrival at the spine's registers less the partitions' registers, that is their clock
-# pins plus the insertion delay, at SS and at FF. Derates are left out, because the mean arrival
-# lies midway between early and late.
+# Arrivals are compared without derates, because the mean arrival lies midway between early and
+# late.
 unset_timing_derate
-proc offsets {} {
-  global pairs insertion
-  estimate_parasitics -placement
-  set late 0.0
-  set early 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "pcs_lane_pair"} {
-      set late [expr {$late + [get_property $pin arrival_max_rise]}]
-      set early [expr {$early + [get_property $pin arrival_min_rise]}]
-      incr count
-    }
-  }
-  set late [expr {$late / $count}]
-  set early [expr {$early / $count}]
-  foreach inst $pairs {
-    set pin [get_pins [$inst getName]/clk]
-    set late [expr {$late - ([get_property $pin arrival_max_rise] + [dict get $insertion SS]) / [llength $pairs]}]
-    set early [expr {$early - ([get_property $pin arrival_min_rise] + [dict get $insertion FF]) / [llength $pairs]}]
-  }
-  return [list $late $early]
-}
-
-proc partitions_early {} {
-  return [lmap offset [offsets] {expr {-$offset}}]
-}
-
-# the inner partition's clock pin less the outer one's, at SS and at FF
-proc inner_late {inner outer} {
-  estimate_parasitics -placement
-  set inner [get_pins $inner/clk]
-  set outer [get_pins $outer/clk]
-  return [list [expr {[get_property $inner arrival_max_rise] - [get_property $outer arrival_max_rise]}] \
-    [expr {[get_property $inner arrival_min_rise] - [get_property $outer arrival_min_rise]}]]
-}
 
 # Delay buffers go ahead of a buffer's input, one at a time, for as long as each brings the worse
 # corner of the measure closer to zero. A cell chain tracks the partitions' own tree over the
@@ -162,17 +126,51 @@ proc delay_ahead {inst measure} {
   return $added
 }
 
-# Inner partitions first, against the outer ones' longer wire, then the spine's registers against
-# the partitions' registers, on whichever side is early.
-foreach {inner outer} {u_pair1 u_pair0 u_pair2 u_pair3} {
-  set added [delay_ahead [$block findInst clkbuf_$inner] [list inner_late $inner $outer]]
-  puts [format "cts: %d delay buffers ahead of %s, clock pin %.1f ps (SS) and %.1f ps (FF) from %s" $added $inner \
-    {*}[inner_late $inner $outer] $outer]
+# Each partition's registers against its own station's registers, the partition side later when
+# positive, at SS and at FF. The stations are the spine's registers on the partition's ports.
+# Routing and extraction put every partition's edge registers 11 to 19 ps (SS) and 7 to 15 ps (FF)
+# later against its station than this placement estimate did, so the estimate is offset by that
+# much, which centers each edge's skew on zero.
+set station_bias {14.0 11.0}
+proc station_offset {index} {
+  global insertion station_bias
+  estimate_parasitics -placement
+  set late 0.0
+  set early 0.0
+  set registers [get_pins -hierarchical u_station$index/*/CLK]
+  foreach pin $registers {
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  }
+  set pin [get_pins u_pair$index/clk]
+  lassign $station_bias slow fast
+  return [list [expr {[get_property $pin arrival_max_rise] + [dict get $insertion SS] - $late / [llength $registers] + $slow}] \
+    [expr {[get_property $pin arrival_min_rise] + [dict get $insertion FF] - $early / [llength $registers] + $fast}]]
 }
-set added [delay_ahead [$block findInst clkbuf_registers] offsets]
-incr added [delay_ahead [$block findInst clkbuf_trunk_1] partitions_early]
-lassign [offsets] slow fast
-puts [format "cts: %d delay buffers, spine registers %.1f ps (SS) and %.1f ps (FF) from the partitions' registers" $added $slow $fast]
+
+# the latest partition against its station, which the spine's registers are delayed to meet
+proc latest_partition {} {
+  set worst {}
+  foreach index {0 1 2 3} {
+    set offset [station_offset $index]
+    if {![llength $worst] || max(0, [lindex $offset 0], [lindex $offset 1]) > max(0, [lindex $worst 0], [lindex $worst 1])} {
+      set worst $offset
+    }
+  }
+  return [lmap value $worst {expr {max(0.0, $value)}}]
+}
+
+# The spine's registers go late enough that no partition is later than its station, and then each
+# partition's branch is delayed to meet its own station. The stations sit in different parts of
+# the spine's tree, and the outer partitions' wires across the band are longer, so one offset for all
+# the partitions left the outer boundaries near 30 ps of skew in flat timing.
+set added [delay_ahead [$block findInst clkbuf_registers] latest_partition]
+puts [format "cts: %d delay buffers ahead of the spine's registers" $added]
+foreach index {0 1 2 3} {
+  set added [delay_ahead [$block findInst clkbuf_u_pair$index] [list station_offset $index]]
+  puts [format "cts: %d delay buffers ahead of u_pair%d, its registers %.1f ps (SS) and %.1f ps (FF) from its station's" \
+    $added $index {*}[station_offset $index]]
+}
 foreach inst $pairs {
   set pin [get_pins [$inst getName]/clk]
   puts [format "cts: %s/clk at %.1f ps (SS), %.1f ps (FF)" [$inst getName] [get_property $pin arrival_max_rise] \
@@ -182,6 +180,24 @@ foreach inst $pairs {
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
+
+# The tree's buffers and gates stay where they are from here on. Later legalizing moved them, and
+# global route's incremental pass then rerouted the west branch to the outer partition on M2
+# around the inner one, through the south strip, which made its clock 125 ps late at FF.
+set fixed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+}
+puts "cts: $fixed clock buffers and gates fixed in place"
 
 estimate_parasitics -placement
 set reports [file join $build reports]

@@ -160,4 +160,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The channels hold no logic. A soft blockage keeps global placement out of them and still lets
+# repair and the legalizer put buffers there. Left open, they took a sixth of the outer stations'
+# registers, whose leaf clock then crossed the inner partition and came up to 90 ps late at
+# global route.
+foreach {left right} [list [expr {$x0 + $pair_width}] $x1 [expr {$x2 + $pair_width}] $x3] {
+  set blockage [odb::dbBlockage_create $block $left 0 $right $die_height]
+  $blockage setSoft
+}
+
 write_db [file join $build 2_1_floorplan.odb]
