@@ -16,7 +16,7 @@ done
 for level in pair top; do
     db_var=${level}_db
     DB=${!db_var} NETLIST=$work/$level.v openroad -exit -no_init <(printf '%s\n' \
-        'read_db $::env(DB)' 'write_verilog -remove_cells {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL} $::env(NETLIST)') \
+        'read_db $::env(DB)' 'write_verilog -remove_cells {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL} $::env(NETLIST)') \
         > "$work/$level.netlist.log" 2>&1 || { echo "SCAN FAIL: no netlist from ${!db_var}"; exit 1; }
 done
 
