@@ -427,8 +427,13 @@ The figures here are first estimates, taken at about 0.16 um² a cell (scan flop
      - 8.36 × 33.6 um, 2 per partition
      - flush against the partition's outer edge, stacked, pins facing the spine side, above the gearboxes
 
+At RTL freeze (commit ``671d0f6``) the partition's cells take 3,407 um² with every flop at the size of its scan twin, and its two SRAMs 562 um².
+At 52% utilization and about 1:1.6 this gives a partition outline of 69.120 × 110.160 um (52.1%), with the width a multiple of 0.432 um and the height a multiple of 2.16 um.
+The die is then 402.624 × 118.800 um (3.39:1), with channels of 10.368 um and a spine of 105.384 um.
+
 Inside a partition the data flows from the PHY pins on the south edge north through each lane's gearbox, past the descrambler to the SRAMs on the outer edge, and back as read data to the registers and pins on the spine-side edge.
-The spine holds the stations along its two long edges, beside the partition pins, the deskew controller and crossbar in its middle, and the merge registers along its north edge under the output pins.
+The spine holds the stations, the deskew controller and crossbar, and the merge registers along its north edge under the output pins.
+The channels carry soft placement blockages, so that global placement keeps logic out of them and repair can still put buffers there.
 The configuration decoder sits at the north edge beside its pins.
 
 The platform's vertical tracks start a quarter pitch in, so a mirrored pin lands half a pitch off track, and no single origin can put M3, M5 and M7 on track after mirroring.
@@ -605,3 +610,6 @@ The top-level testbench ``threadfin_pcs_tb`` checks the block against the refere
 The sustained flit-mode workload prints ``FIGURE merged_bits_per_cycle`` and ``FIGURE latency_cycles``, and the mode-change run prints the worst ``FIGURE relock_cycles`` over every transition.
 The partition is signed off alone first, then the top with the partition as a hardened macro from its own views.
 The project's flat timing script then times all four instances with their extracted parasitics at SS and FF in both modes.
+
+The RTL is frozen at commit ``671d0f6``.
+From then on an RTL change needs a reason from a report, a review or a failing test, and the run record that gives it is named in the commit.

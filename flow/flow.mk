@@ -238,14 +238,16 @@ top-check: $(TOP_BUILD)/3_3_place.odb
 	  openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|Error|\[ERROR)|passed, ' ; exit $${PIPESTATUS[0]}
 
 # Hand-off views of both levels, gathered in build/views. The Liberty views of each level are
-# written one corner a session.
+# written one corner a session. The partition's abstract is the one that the top was built with,
+# which leaves the crossing band open on M6.
 VIEWS := $(FLOW_REPO)/build/views
 
 .PHONY: views top-handoff pair-handoff
-views: pair-handoff top-handoff
+views: pair-handoff top-handoff $(PAIR_VIEWS)
 	mkdir -p $(VIEWS)/pcs_lane_pair $(VIEWS)/threadfin_pcs
 	cp $(PAIR_BUILD)/6_final.gds $(PAIR_BUILD)/6_final.v $(PAIR_BUILD)/6_final.spef $(PAIR_BUILD)/handoff/* \
 	  $(FLOW_REPO)/flow/pcs_lane_pair/pcs_lane_pair.budget.toml $(VIEWS)/pcs_lane_pair/
+	cp $(PAIR_VIEWS) $(VIEWS)/pcs_lane_pair/
 	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/handoff/* $(VIEWS)/threadfin_pcs/
 	cd $(VIEWS) && for level in pcs_lane_pair threadfin_pcs; do \
 	  for suffix in .gds .v .spef; do mv $$level/6_final$$suffix $$level/$$level$$suffix; done; done

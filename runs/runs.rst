@@ -89,5 +89,55 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - not measured
+   * - `r08 <r08_band_straps.rst>`_
+     - ``34a5ed1``
+     - ``threadfin_pcs`` (layout of r07)
+     - sign-off (7 checks failed)
+     - +86.1
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 8 (M6.W.5)
+     - 2,496
+   * - `r08 <r08_band_straps.rst>`_
+     - ``c356c05``
+     - ``pcs_lane_pair``
+     - GDS and sign-off
+     - +133.7
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 3,547
+   * - `r09 <r09_top_signoff.rst>`_
+     - ``671d0f6``
+     - ``pcs_lane_pair`` (layout of r08)
+     - sign-off OPEN (mutants)
+     - +133.7
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 3,547
+   * - `r09 <r09_top_signoff.rst>`_
+     - ``671d0f6``
+     - ``threadfin_pcs``
+     - GDS and sign-off (ir, electrical failed)
+     - +165.5
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 2,458
+   * - `r09 <r09_top_signoff.rst>`_
+     - ``671d0f6``
+     - both, flat
+     - flat timing
+     - +136.8
+     - 0
+     - +6.9 (FF)
+     - as above
+     - as above
+     - as above
 
 The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ and `r04 <r04_mutants.rst>`_.

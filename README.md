@@ -6,50 +6,58 @@ It is built as four identical hardened lane-pair partitions (`pcs_lane_pair`, tw
 
 ![Routed top level: the four partition abstracts on the south edge (black), the spine in the middle with its M4 (blue) and M5 (orange) wiring](runs/layout.png)
 
-The design is **not signed off**. The partition is routed to GDS and passes 25 of its 28 sign-off checks. The top is routed to GDS with no router or antenna violations (run r07), and its sign-off and the flat timing are the next checks.
+The design is **not signed off**. Both levels are routed to GDS and judged by `signoff` (run r09). The partition passes every check but its own mutant draw (SIGNOFF OPEN). The top passes 26 checks and misses its static IR-drop share by 0.04 and 0.08 points and the slew limit on five crossing-net pins (SIGNOFF FAIL). Flat timing of both levels passes at SS and FF in both modes, and every partition edge keeps its registers within 30 ps.
 
 ## Targets and results
 
-Figures name the run in [runs/runs.rst](runs/runs.rst) that gave them. The partition figures come from run r05 (RTL of commit `34a5ed1`, flow of commit `eb8dccf`), the top's from runs r02 (commit `8bc8ad2`) and r07 (commit `50cf9df`), and the bench figures from commit `6c796f5`.
+Figures name the run in [runs/runs.rst](runs/runs.rst) that gave them. Run r09 built both levels from the RTL of commit `671d0f6`, at which the RTL is frozen, with the flow of the commit that records it; the partition's layout is that of run r08, which a resynthesis left unchanged.
 
 | target | specification | result | run |
 |---|---|---|---|
-| clock, setup | 1.0 GHz at SS with 5% OCV and 30 ps | partition +98.5 ps (sign-off); top +74.2 ps routed (flow's own extraction) | r05, r07 |
-| hold | SS and FF, 8 ps | partition +30.1 ps (SS), +10.0 ps (FF) (sign-off); top +29.9 ps (SS), +0.1 ps (FF) (flow) | r05, r07 |
-| throughput | 512 bits a cycle | 512 | bench `workload` |
-| latency | at most 16 cycles | 13 | bench `workload` |
-| relock | within 4,096 cycles | 203 at worst over all 12 mode transitions | bench `modes` |
+| clock, setup | 1.0 GHz at SS with 5% OCV and 30 ps | partition +133.7 ps, top +165.5 ps (sign-off), flat +136.8 ps | r09 |
+| hold | SS and FF, 8 ps | partition +25.5 ps (SS), +6.0 ps (FF); top +33.9 ps, +6.9 ps; flat +28.1 ps, +6.9 ps | r09 |
+| shift mode, 100 MHz | setup and hold | flat setup +6,642 ps (SS), hold +6.9 ps (FF) | r09 |
+| boundary skew | registers on both sides of a partition edge within 30 ps | 23.3 ps at worst (`u_pair0`, SS) | r09 |
+| throughput | 512 bits a cycle | 512 | r09 bench `workload` |
+| latency | at most 16 cycles | 13 | r09 bench `workload` |
+| relock | within 4,096 cycles | 201 at worst over every mode transition | r09 bench `modes` |
 | deskew depth | 64 to 128 words | 72 (absorbs 64 words) | r01 |
-| partition utilization | 52% | 52.2% at the floorplan, 54.5% routed | r02, r05 |
-| partition outline | about 1:1.6 | 69.120 × 110.160 um | r02 |
-| die outline | about 3.5:1 | 402.624 × 118.800 um (3.39:1) | r02 |
-| channels | at most 12 um | 10.368 um | r02 |
-| SLVT share | at most 32% of cells | 25.6% (partition), 27.6% (top), placed | r02 |
-| size | about 111,000 cells as placed | 128,005 cells and 8 SRAMs | r02 |
-| static IR drop | 1.0% in a partition, 1.5% at the top | partition 5.09% (miss); top not yet run | r05 |
-| flat timing | both corners, both modes | not yet run | |
-| mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; partition's own draw 21 of 30 (miss) | r04, r05 |
-| coverage | 90% of lines and branches | 99.9% and 98.9% (top), 100% and 100% (partition) | coverage run on `59b4b0a`, r05 |
+| partition utilization | 52% at RTL freeze | 52.1% at the floorplan, 54.4% routed | r08 |
+| partition outline | about 1:1.6 | 69.120 × 110.160 um | r08 |
+| die outline | about 3.5:1 | 402.624 × 118.800 um (3.39:1) | r09 |
+| channels | at most 12 um | 10.368 um | r09 |
+| M6 share for the top | a third of the partition's tracks | 584 of 1,721 | r08 |
+| SLVT share | at most 32% of cells | 25.6% (partition), placed | r08 |
+| size | about 111,000 cells as placed | 111,673 cells and 8 SRAMs | r09 |
+| static IR drop | 2.5% per rail, 1.0% in a partition and 1.5% at the top | partition 0.79% and 0.82%; top 1.54% and 1.58% (miss); both levels 2.32% and 2.40% | r09 |
+| slew | 320 ps | top: 5 pins over, 505 ps at worst (miss) | r09 |
+| routing | no overflow, no DRC | 0 and 0 at both levels | r09 |
+| mutants | 85% of all, 70% of control | top 96.7% and 95%; partition's own draw 73.3% (miss) and 90% | r09 |
+| coverage | 90% of lines and branches | 99.9% and 99.0% (top), 100% and 100% (partition) | r09 |
+
+IR-drop figures rest on the SRAMs' estimated 2.0 mW each and their typical-only timing view, so they and the SRAM paths' timing are estimates.
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the review table, the RTL of both levels, the reference model and testbench (12 runs), constraints and partition budgets, floorplan, power grid, scan insertion and placement of both levels, the partition's clock tree, routing, GDS and routed views, the top's clock tree, routing and GDS, the floorplan check, the four-state reset check and the scan shift check.
+Closed: the specification, interface and review (`doc/`), the RTL of both levels (frozen at `671d0f6`), the reference model and testbench (12 runs), constraints and partition budgets, floorplan, power grid, scan, clock trees, routing and GDS of both levels, the partition's and the top's hand-off views (`make views`), flat timing, the boundary-skew, IR-sum, scan-shift, four-state reset and floorplan checks.
 
 Open, with the misses listed in `signoff/pending`:
-- partition IR drop of 5.1% in the M6 crossing band against its 1.0% share (r05);
-- the partition's own mutant draw, 21 of 30 (r05), and a 256b/257b case that the bench does not test (r04);
-- the top's sign-off, flat timing of both levels, and the hand-off views;
-- RTL freeze.
+- the top's IR drop, 1.54% and 1.58% against its 1.5% share, in the south strip under the partitions, whose rails have no M5 straps because of the PHY pins, and where the outer east partition draws its current;
+- slew of 505 ps on read-data bits of `u_pair3`, whose first buffer lies up to 145 um from the partition's pin;
+- the partition's own mutant draw, 22 of 30 against 26, where the survivors that remain change nothing that a test at the block's ports can see (run r09 lists them).
 
-The bench's model does not predict a deskew overflow that comes from skew drifting during traffic (r03).
-The flow rebuilds a stage when an input file is newer than its result, so a fresh checkout rebuilds every stage.
+`make signoff` has not yet run end to end as one command, and its parts were run one by one for run r09.
+Not judged by `signoff` and covered only by the project's scripts: flat timing, boundary skew and insertion delay, the sum of the two levels' IR drop, scan shift, the four-state reset check and the floorplan targets. The bench's model does not predict a deskew overflow that comes from skew drifting during traffic (r03).
 
 ## Use
 
 The project needs the installed `signoff` command, which is its sign-off, together with OpenROAD and ORFS, Yosys, Verilator, Icarus Verilog and KLayout, all with the ASAP7 platform.
 
     make test          # CI: bench, mutants, coverage, partition through placement, floorplan check, early sign-off, reset check
+    make signoff       # both levels from the committed files to GDS, signoff on each, then the project's own checks (hours)
+    make views         # hand-off views of both levels into build/views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
 
-`make pair-gds pair-views` rebuilds the partition to GDS and its routed views, and `make top-place` the top through placement, into `build/flow/`, one database per stage.
-`scripts/scan_shift.sh` shifts a pattern through every chain of both levels.
+`make pair-gds pair-views` and `make top-gds` rebuild one level into `build/flow/`, one database per stage, and a stage is rebuilt only when the content of its inputs changes.
+`make flat` runs `scripts/flat_timing.sh` (flat timing and boundary skew) on the two levels' sign-off runs, and `make ir-sum` adds their IR drops.
+`scripts/scan_shift.sh` shifts a pattern through every chain of both levels, and `scripts/reset_xprop.sh` is the four-state reset check.
 `doc/plan.rst` is the specification, `doc/interface.rst` the ports and registers, and `doc/design_review.rst` the review table.
