@@ -434,6 +434,7 @@ The die is then 402.624 × 118.800 um (3.39:1), with channels of 10.368 um and a
 Inside a partition the data flows from the PHY pins on the south edge north through each lane's gearbox, past the descrambler to the SRAMs on the outer edge, and back as read data to the registers and pins on the spine-side edge.
 The spine holds the stations, the deskew controller and crossbar, and the merge registers along its north edge under the output pins.
 The channels carry soft placement blockages, so that global placement keeps logic out of them and repair can still put buffers there.
+Every output of an outer partition is buffered in the channel beside its pin, because the partition's drivers are sized for the 10 fF load of its budget and the wire across the inner partition is longer.
 The configuration decoder sits at the north edge beside its pins.
 
 The platform's vertical tracks start a quarter pitch in, so a mirrored pin lands half a pitch off track, and no single origin can put M3, M5 and M7 on track after mirroring.
@@ -585,7 +586,8 @@ A track counts as free when its centre is at least 0.088 um from a strap, which 
 The first routed partition had M6 straps in the band only over the SRAM column, and its rails at the spine-side edge, fed over M5 alone for about 22 um, dropped 5.09% (run r05).
 
 The spine repeats the partition's pattern.
-M7 vertical straps on a 5.4 um pitch cross the whole die and reach the partitions' M6 pins, and M8 and M9 carry the die grid.
+In the south strip under each partition, the die's M5 straps stand at the x positions of the partition's own straps, mirrored with it, because the partition's PHY pins keep clear of those tracks and the die's own strap pitch would cross them.
+M7 vertical straps on a 5.4 um pitch cross the whole die and reach the partitions' M6 pins, and M8 and M9 carry the die grid in straps 2.0 um wide, the widest those layers allow, on an 8 um pitch.
 The M7 pitch puts a whole VDD and VSS pair over every SRAM column in both orientations.
 This matters because the partition's own IR analysis feeds each M6 strap along its whole length, while the die feeds it only where M7 crosses.
 Supply is fed on M9 at the die's micro-bumps, modelled as VDD and VSS bumps alternating on a 40 um grid, each bump a 16 um pad of feed points on the straps under it.

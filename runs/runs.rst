@@ -139,5 +139,25 @@ Area is the standard-cell area without the SRAMs.
      - as above
      - as above
      - as above
+   * - `r10 <r10_top_strip_and_crossings.rst>`_
+     - ``671d0f6``
+     - ``threadfin_pcs``
+     - GDS and sign-off (electrical failed, 1 pin)
+     - +165.0
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 2,449
+   * - `r10 <r10_top_strip_and_crossings.rst>`_
+     - ``671d0f6``
+     - both, flat
+     - flat timing
+     - +136.7
+     - 0
+     - +6.6 (FF)
+     - as above
+     - as above
+     - as above
 
 The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ and `r04 <r04_mutants.rst>`_.

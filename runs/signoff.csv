@@ -17,15 +17,15 @@ pcs_lane_pair,wire_length_um,161104
 threadfin_pcs,bench_latency_cycles,13
 threadfin_pcs,bench_merged_bits_per_cycle,512
 threadfin_pcs,bench_relock_cycles,201
-threadfin_pcs,cell_area_um2,2457.68
+threadfin_pcs,cell_area_um2,2449.09
 threadfin_pcs,core_area_um2,47831.7
 threadfin_pcs,die_area_um2,47831.7
 threadfin_pcs,excepted_endpoints,0
 threadfin_pcs,exceptions,1
-threadfin_pcs,hold_slack_ns,0.006933
+threadfin_pcs,hold_slack_ns,0.006598
 threadfin_pcs,period_ns,1
-threadfin_pcs,power_mw,129.782
-threadfin_pcs,setup_slack_ns,0.165502
+threadfin_pcs,power_mw,129.927
+threadfin_pcs,setup_slack_ns,0.165008
 threadfin_pcs,synth_cells,15850
 threadfin_pcs,timed_endpoints,12938
-threadfin_pcs,wire_length_um,231477
+threadfin_pcs,wire_length_um,227567

@@ -199,6 +199,29 @@ foreach net [$block getNets] {
 }
 puts "cts: $fixed clock buffers and gates fixed in place"
 
+# Every output of an outer partition gets a buffer in the channel beside its pin. The partition's
+# drivers are sized for the 10 fF load of its budget, and left alone they drove the crossing to a
+# buffer near the crossbar, up to 145 um away, with 505 ps of slew.
+set step [expr {round(1.5 * $dbu)}]
+set added 0
+foreach {name direction} {u_pair0 1 u_pair3 -1} {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x + $direction * $step}]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name chanbuf -net_name chanbuf_net
+    incr added
+  }
+}
+puts "cts: $added outputs of the outer partitions buffered in the channels"
+detailed_placement
+check_placement -verbose
+
 estimate_parasitics -placement
 set reports [file join $build reports]
 file mkdir $reports

@@ -20,8 +20,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # The M7 pitch puts a whole VDD and VSS pair over every partition's SRAM column in both
 # orientations, because the partition's own IR analysis feeds each M6 strap along its length.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+# M8 and M9 straps are as wide as the layers allow, because each partition draws about 40 mA
+# through the mesh from the nearest bumps.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -120,18 +122,11 @@ while {$changed} {
 puts "pdn: $cut M6 straps cut back at the partitions"
 
 # The PHY pins stand under the partitions' pins, which keep clear of the partitions' own M5 straps
-# but not of the die's in the south strip. We take out the strip's straps within 0.072 um of a
-# PHY pin, with their vias, and the strip's rails keep a strap every few microns elsewhere.
-set clear [expr {round(0.072 * [$block getDbUnitsPerMicron])}]
+# but not of the die's in the south strip. We take out the strip's straps under the partitions,
+# with their vias, and put new ones at the partitions' own strap positions further below.
 set strip_top [tcl::mathfunc::min {*}[lmap area $partitions {$area yMin}]]
 set m5 [[[ord::get_db] getTech] findLayer M5]
-set phy {}
-foreach bterm [$block getBTerms] {
-  if {[string match phy_* [$bterm getName]]} {
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    lappend phy [list [expr {[$box xMin] - $clear}] [expr {[$box xMax] + $clear}]]
-  }
-}
+set under [lmap area $partitions {list [$area xMin] [$area xMax]}]
 set taken {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -139,8 +134,8 @@ foreach net_name {VDD VSS} {
       if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box yMax] > $strip_top} {
         continue
       }
-      foreach pin $phy {
-        if {[lindex $pin 1] > [$box xMin] && [lindex $pin 0] < [$box xMax]} {
+      foreach span $under {
+        if {[lindex $span 1] > [$box xMin] && [lindex $span 0] < [$box xMax]} {
           lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
           odb::dbSBox_destroy $box
           break
@@ -170,7 +165,102 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "pdn: [llength $taken] M5 straps and $vias vias and pads taken out of the south strip beside PHY pins"
+puts "pdn: [llength $taken] M5 straps and $vias vias and pads taken out of the south strip under the partitions"
+
+# The new straps stand where the partition has its own, mirrored with it, because the partition's
+# PHY pins keep clear of those tracks. Without them the strip's rails, which feed the PHY input and
+# hold buffers, hung on M1 and M2 for up to 35 um. Each strap joins the strip's rails and the die's
+# M6 strap there through via stacks copied from the core grid.
+set dbu [$block getDbUnitsPerMicron]
+set pair_strap_offset 0.24
+set pair_strap_width 0.12
+set pair_strap_gap 0.072
+set pair_strap_pitch 5.4
+set strip_clear [expr {round(0.1 * $dbu)}]
+set added_straps 0
+set added_vias 0
+foreach net_name {VDD VSS} net_index {0 1} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+
+  # a stack of the core grid from M2 up to M5, and one via from M5 to M6, on straps of this net
+  set by_center {}
+  foreach box [$swire getWires] {
+    if {[$box isVia]} {
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      dict lappend by_center [$box getViaXY] [list [[$via getBottomLayer] getName] $via]
+    }
+  }
+  set stack {}
+  set via56 {}
+  dict for {center vias} $by_center {
+    set bottoms [lsort [lmap entry $vias {lindex $entry 0}]]
+    if {![llength $stack] && $bottoms eq {M2 M3 M4}} {
+      set stack [lmap entry $vias {lindex $entry 1}]
+    }
+    if {![llength $via56] && $bottoms eq {M5}} {
+      set via56 [lindex $vias 0 1]
+    }
+  }
+  if {![llength $stack] || ![llength $via56]} {
+    error "no via stack of $net_name to copy into the strip"
+  }
+
+  # rails and M6 straps of the net inside the strip
+  set rails {}
+  set rows6 {}
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box yMax] > $strip_top} {
+      continue
+    }
+    set layer [[$box getTechLayer] getName]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$layer eq "M2"} {
+      lappend rails [list $y [$box xMin] [$box xMax]]
+    } elseif {$layer eq "M6"} {
+      lappend rows6 [list $y [$box xMin] [$box xMax]]
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set width [$master getWidth]
+    set origin [lindex [$inst getLocation] 0]
+    set bottom [[$inst getBBox] yMin]
+    for {set local [expr {round(($pair_strap_offset + $net_index * ($pair_strap_width + $pair_strap_gap)) * $dbu)}]} \
+        {$local + round($pair_strap_width * $dbu) <= $width} {incr local [expr {round($pair_strap_pitch * $dbu)}]} {
+      set x1 [expr {$origin + $local}]
+      if {[$inst getOrient] eq "MY"} {
+        set x1 [expr {$origin + $width - $local - round($pair_strap_width * $dbu)}]
+      }
+      set x2 [expr {$x1 + round($pair_strap_width * $dbu)}]
+      set x [expr {($x1 + $x2) / 2}]
+      set low [tcl::mathfunc::min {*}[lmap rail $rails {lindex $rail 0}]]
+      odb::dbSBox_create $swire $m5 $x1 [expr {$low - round(0.06 * $dbu)}] $x2 [expr {$bottom - $strip_clear}] STRIPE
+      incr added_straps
+      foreach rail $rails {
+        lassign $rail y left right
+        if {$x > $left && $x < $right} {
+          foreach via $stack {
+            odb::dbSBox_create $swire $via $x $y STRIPE
+            incr added_vias
+          }
+        }
+      }
+      foreach row $rows6 {
+        lassign $row y left right
+        if {$x > $left && $x < $right} {
+          odb::dbSBox_create $swire $via56 $x $y STRIPE
+          incr added_vias
+        }
+      }
+    }
+  }
+}
+puts "pdn: $added_straps M5 straps and $added_vias vias added to the strip under the partitions"
 
 # pdngen put a pin on every strap's end at the die's edge, and those of the band's M6 straps, cut
 # back at the outer partitions, now stand alone.
