@@ -59,4 +59,6 @@ The top was then rebuilt from its grid by ``make top-gds`` and judged by sign-of
 The pending rows of the top's IR drop were removed before the run, and its electrical row named the five pins of r09, so the run read electrical as failed.
 The one pin left drives bit 1 of the register-bus data of ``u_pair3`` from its station across ``u_pair2``: the outer partitions' inputs are not yet buffered in the channels as their outputs are.
 It stands in ``signoff/pending``.
-The skew of ``u_pair2`` at SS rose from 19.7 ps to 27.6 ps, with 3 ps left to the limit, because its clock pin now comes 198.6 ps after the root against 190.8 ps before.
+The skew of ``u_pair2`` at SS rose from 19.7 ps to 27.6 ps, with 2.4 ps left to the limit, because its clock pin now comes 198.6 ps after the root against 190.8 ps before.
+
+On the final layouts of this run, ``scripts/scan_shift.sh`` found 2,515 partition and 12,625 top scan flops on their chains with the expected inversion, and ``scripts/reset_xprop.sh`` found no control output unknown after reset.
