@@ -28,41 +28,33 @@
     "sync": true
   },
   "bench": {
-    "top": "threadfin_pcs_tb",
+    "top": "pcs_lane_pair_tb",
     "files": [
-      "rtl/pcs_reset_pipe.sv",
-      "rtl/pcs_station.sv",
-      "rtl/pcs_deskew_ctrl.sv",
-      "rtl/pcs_lane_xbar.sv",
-      "rtl/pcs_merge.sv",
-      "rtl/pcs_mode_seq.sv",
-      "rtl/pcs_top_regs.sv",
-      "rtl/pcs_cfg_decoder.sv",
-      "rtl/threadfin_pcs.sv",
-      "tb/threadfin_pcs_model.sv",
-      "tb/threadfin_pcs_tb.sv"
+      "tb/pcs_lane_pair_model.sv",
+      "tb/pcs_lane_pair_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "instance": "dut.u_pair0",
+    "data": [
+      "tests/cases/pcs_lane_pair/bad_outputs.hex"
+    ],
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
+      "+test=registers",
       "+test=p130",
-      "+test=flit_skp",
+      "+test=flit",
       "+test=e66",
       "+test=e257",
+      "+test=flush",
       "+test=modes",
-      "+test=lockloss",
-      "+test=skew",
-      "+test=training",
-      "+test=config",
       "+test=reset",
-      "+test=lock"
+      "+test=lock",
+      "+test=disable",
+      "+test=stop"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/threadfin_pcs_model.sv",
+  "model": "tb/pcs_lane_pair_model.sv",
   "macros": [
     "fakeregfile_128x64"
   ],
@@ -74,7 +66,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_merged_bits_per_cycle",
+    "figure": "bench_read_bits_per_cycle",
     "claimed": null
   },
   "lineage": {

@@ -49,15 +49,15 @@
       "+test=workload",
       "+test=p130",
       "+test=flit_skp",
-      "+test=e66",
-      "+test=e257",
+      "+test=ethernet",
       "+test=modes",
       "+test=lockloss",
       "+test=skew",
       "+test=training",
       "+test=config",
       "+test=reset",
-      "+test=lock"
+      "+test=lock",
+      "+test=realign"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,6 +4,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 A second review of the plan added cases S1 to S4, and a review of the power grid after the first routed partition added P1 to P3.
+Cases V1 to V3 were found after RTL freeze by the partition's own testbench and new cases of the top's, and each changed the RTL or the specification.
 Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run or script that covers it.
 Run names are the testbench's ``+test=`` values.
 
@@ -30,7 +31,7 @@ Run names are the testbench's ``+test=`` values.
      - Gated crossbar and merge flops hold ``out_valid`` across a gap, so a word is delivered twice, and gated flops miss the synchronous reset, so ``out_valid`` is unknown after reset.
      - high
      - ``out_valid``, ``out_aligned``, the lane valids and the marks are on ungated flops. Every gate enable includes the local reset and flush.
-     - ``e66`` (gaps, no repeated word), ``reset``, and the four-state reset simulation
+     - ``ethernet`` (64b/66b with gaps, no repeated word), ``reset``, and the four-state reset simulation
    * - R4
      - Periodic EIEOS lets lanes pair different copies of the pattern, so a lane lagging by 10 words can be aligned 56 words the wrong way.
      - high
@@ -101,4 +102,18 @@ Run names are the testbench's ``+test=`` values.
      - medium
      - The die's M7 straps are on a 5.4 um pitch, which puts a whole VDD and VSS pair over every SRAM column in both orientations.
      - top ``signoff run`` (grid, ir)
-
+   * - V1
+     - In flit mode, after a lock loss while the lanes are aligned, lanes that relock at different bit offsets start on different words, and the controller kept pairing them by count: from then on every row mixed word N and N + 1 with ``out_aligned`` high, and the next SDS did not realign them.
+     - high
+     - A lock loss of an enabled lane while aligned ends alignment as an overflow does, without a deskew error, and every lane waits for its next mark (the specification, Deskew). The spine keeps a station copy of ``sts_error`` for the deskew controller.
+     - ``realign``, ``lockloss``
+   * - V2
+     - Disabling a lane dropped the lock state one cycle before the last word taken under lock reached the marker stage, so that word lost its ``flit_start`` mark (and a SKP word in that position was written).
+     - medium
+     - The marker stage clears its lock state one cycle after lock falls.
+     - partition ``disable``, ``flush``
+   * - V3
+     - After ``ctl_stop`` falls, the first word written in the middle of a block whose first payload word completed during the stop carried the header of the last block written before the stop (128b/130b and 256b/257b).
+     - medium
+     - A block start that arrives during the stop still carries its header down the gearbox, though its words are not delivered, so every payload word written after the stop carries its own block's header. A locked lane that takes a pending lock and sees ``ctl_stop`` low again in cycle v + 2 writes on without a break (the interface, Stop and pending lock).
+     - partition ``stop``

@@ -155,7 +155,7 @@ Local lane l of ``u_pairN`` is physical lane 2N + l.
      - in
      - 128, 2
      - south, local lane 0 under the spine-side half
-     - PHY words of the two lanes
+     - PHY words of the two lanes, lane l in bits 64l+63 to 64l with bit 64l received first
    * - ``rd_data``
      - out
      - 128
@@ -170,12 +170,12 @@ Local lane l of ``u_pairN`` is physical lane 2N + l.
      - out
      - 2
      - spine side
-     - a word is written in the next cycle
+     - a word is written into the lane's ring at the end of this cycle
    * - ``sts_mark``
      - out
      - 2
      - spine side
-     - that word is a deskew mark
+     - the word written at the end of this cycle is a deskew mark
    * - ``sts_lock``
      - out
      - 2
@@ -190,12 +190,12 @@ Local lane l of ``u_pairN`` is physical lane 2N + l.
      - in
      - 2
      - spine side
-     - the mode for the pattern search; the data path takes it at flush
+     - the mode of the pattern search, taken by the data path at a flush or reset
    * - ``ctl_enable``
      - in
      - 2
      - spine side
-     - lane enables; a disabled lane writes nothing and its clocks are gated
+     - lane enables, a disabled lane neither searches nor writes
    * - ``ctl_stop``
      - in
      - 1
@@ -205,12 +205,12 @@ Local lane l of ``u_pairN`` is physical lane 2N + l.
      - in
      - 1
      - spine side
-     - clears pointers, lock state, sidecar, counters and buffers
+     - clears the lanes' pointers, lock state, sidecar, counts and rings
    * - ``ctl_read``
      - in
      - 2
      - spine side
-     - read the next word of lane l; its data leaves ``rd_data`` 2 cycles later
+     - read the next word of lane l, which is on ``rd_data`` 3 cycles later
    * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
      - 1, 1, 8, 24
@@ -225,7 +225,444 @@ Local lane l of ``u_pairN`` is physical lane 2N + l.
      - in, in, out
      - 1, 4, 4
      - spine side
-     - scan; ``scan_out`` is tied low in the RTL and driven by the chains after stitching
+     - scan, ``scan_out`` is tied low in the RTL (so it is low in the ``func`` mode) and driven by the chains after stitching
+
+The rest of this section gives the behaviour at these ports cycle by cycle, for a model of the partition that predicts every output in every cycle.
+Every cycle count here was read from the RTL and then seen in a simulation of ``pcs_lane_pair`` alone at its ports (Verilator 5.046, ``DESKEW_DEPTH`` 72), with the lock pattern at each of the 64 bit offsets and with random gaps in ``phy_valid``.
+Statements that rest on reading the RTL alone are listed under `Checks behind this section`_.
+
+Cycles
+------
+
+An input "in cycle n" is the value at the pin during clock period n, which the partition samples at the rising edge that ends that period.
+An output "in cycle n" is the value that it holds during period n, after the edge that starts it.
+A word "at the pins in cycle p" is a word with its ``phy_valid`` bit high in cycle p.
+
+Every input is registered once at the pin before it is used.
+For ``rst_n``, ``ctl_mode``, ``ctl_enable``, ``ctl_flush``, ``ctl_read`` and the register bus this is in ``pcs_lane_pair`` and ``pcs_pair_regs``, and for ``phy_data``, ``phy_valid`` and ``ctl_stop`` it is in each lane's front, so ``ctl_stop`` stays aligned with the words.
+
+Outputs between events
+----------------------
+
+Every output is a register with a defined value in every cycle after the first reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - value
+   * - ``rd_data``, ``rd_side``
+     - change only in the third cycle after a ``ctl_read`` of the lane, and hold the last word read until the next read, reset or flush
+   * - ``sts_ready``, ``sts_mark``
+     - high for exactly one cycle per written word (see `Lane timing`_), low otherwise
+   * - ``sts_lock``
+     - the lane's lock state, delayed by one cycle against the lock state that the lane uses
+   * - ``sts_error``
+     - high for one cycle per lock loss, low otherwise (a flush, a disabled lane or a pending lock lowers ``sts_lock`` without it)
+   * - ``reg_rvalid``
+     - high only in the second cycle after a read access, low after a write and in every other cycle
+   * - ``reg_rdata``
+     - in cycle c + 2, the register at the address that was on ``reg_addr`` in cycle c, whether ``reg_valid`` was high or not (see `Register bus`_)
+   * - ``scan_out``
+     - low
+
+Reset
+-----
+
+Let ``rst_n`` be low in cycles r to s − 1 and high again from cycle s.
+Every output is zero from cycle r + 2 to cycle s + 1, and can change again from cycle s + 2.
+``rd_data`` and ``rd_side`` are also zero after that, until the first read.
+
+Inputs in cycles r to s − 1 are lost.
+A register access in them is neither performed nor answered, a PHY word is not received and a ``ctl_read`` does nothing.
+Inputs in cycle s are taken as in normal operation, so a register read in cycle s is answered in cycle s + 2 and a ``ctl_read`` in cycle s reads slot 0.
+
+After the reset the partition registers hold their reset values, both lanes are unlocked, and their rings are empty with both pointers at slot 0.
+The data path of each lane takes the mode on ``ctl_mode`` in cycle s − 1.
+The search window (the last two valid words and one bit) is cleared to zero, so the search sees zeros ahead of the first word after a reset.
+The SRAM keeps its contents through a reset.
+
+A lane
+------
+
+Word rate
+^^^^^^^^^
+
+In 128b/130b mode ``phy_valid`` of a lane must be low in the cycle after each of its valid words, because the lane corrects its bit pointer after a SKP ordered set in that idle cycle.
+The other modes take a word in every cycle.
+A cycle without a valid word changes nothing in a lane, apart from moving the words already in its pipeline along.
+Gaps therefore only move the cycles at which words arrive, and every timing below counts from the cycle at which the word concerned is at the pins.
+
+Blocks and payload words
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each lane is a serial bit stream, bit 0 of a word first.
+A block starts with its sync header, whose first received bit is ``header[0]``, and its payload follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - block
+     - header
+     - payload words written
+   * - 0, 128b/130b
+     - 130 bits, or 66 to 194 bits for a SKP ordered set
+     - 2 bits, 2'b10 data and 2'b01 ordered set
+     - 2 per block, block bits 65 to 2 and 129 to 66, none of a SKP block
+   * - 1, flit mode
+     - 64 bits
+     - none, delivered as 2'b00
+     - 1 per word
+   * - 2, 64b/66b
+     - 66 bits
+     - 2 bits, 2'b10 data and 2'b01 control
+     - 1 per block, block bits 65 to 2
+   * - 3, 256b/257b
+     - 257 bits
+     - 1 bit, 1 data and 0 control, delivered as {1'b0, bit}
+     - 4 per block, block bits 64 to 1, 128 to 65, 192 to 129 and 256 to 193
+
+Bit 0 of a payload word is its first received bit.
+A payload word "completes" in the valid word that holds its last bit.
+Headers 2'b00 and 2'b11 are bad headers in modes 0 and 2.
+
+Lock patterns
+^^^^^^^^^^^^^
+
+The search compares the raw stream at every bit offset against the pattern of the mode on ``ctl_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - lock pattern, in order of reception
+   * - 0
+     - EIEOS: header 2'b01, then 16 symbols alternating 00h and FFh, starting with 00h (130 bits)
+   * - 1
+     - EIEOS: 64 zero bits, then 64 one bits
+   * - 2
+     - alignment marker: header 2'b01, payload bits 23 to 0 equal to ``AM_CODE`` and bits 55 to 32 equal to its complement (bits 31 to 24 and 63 to 56 are not compared)
+   * - 3
+     - alignment marker: header bit 0, then payload word 0 as in mode 2
+
+Let W be the valid word that holds the first bit of the pattern, at bit b of W.
+The search sees the pattern with the word V, which is the second valid word after W, or the third when b is 63.
+If V is at the pins in cycle v, ``sts_lock`` rises in cycle v + 4.
+An unlocked lane takes the pattern when ``ctl_stop`` was low with V and its data path is in the pattern's mode, and otherwise takes it as a pending lock (see `Stop and pending lock`_).
+The lane counts as unlocked when ``sts_lock`` is low in cycle v + 3, so a lane that has just lost lock can lock again on a pattern that follows at once.
+A locked lane ignores further patterns while ``ctl_stop`` is low.
+
+First written word
+^^^^^^^^^^^^^^^^^^
+
+The lane never writes the block of its lock pattern.
+Its first written word is the first payload word after the pattern that starts a block (any word in flit mode) and completes in a valid word at the pins in cycle v + 2 or later.
+Everything from there on is written in stream order, as listed under `Written words`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - first written word
+   * - 0
+     - payload word 0 of the block after the EIEOS, for every offset (the idle cycle after V is what makes this hold)
+   * - 1
+     - the second word after the EIEOS when V is followed by a valid word in cycle v + 1 and 1 ≤ b ≤ 62, the third when b is 0 or 63, and one word earlier when the cycle after V has no valid word
+   * - 2
+     - the first, second or third block after the marker, as the rule gives it
+   * - 3
+     - payload word 0 of the block after the marker, for every offset and gap pattern
+
+Lane timing
+^^^^^^^^^^^
+
+The table counts from the cycle p in which the word that completes the payload word concerned is at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - output
+   * - lock pattern seen with V at the pins in cycle v
+     - ``sts_lock`` high from cycle v + 4
+   * - a payload word that is written
+     - ``sts_ready`` high in cycle p + 5, with ``sts_mark`` when it is a mark
+   * - a bad header that costs lock (modes 0 and 2), in payload word 0
+     - ``sts_lock`` low from cycle p + 5 and ``sts_error`` high in cycle p + 5
+   * - a misplaced SKP that costs lock (mode 1), in the SKP's first word
+     - ``sts_lock`` low from cycle p + 7 and ``sts_error`` high in cycle p + 7
+   * - a missing marker that costs lock (mode 3), in payload word 0 of the block
+     - ``sts_lock`` low from cycle p + 7 and ``sts_error`` high in cycle p + 7
+
+The write latency is 5 cycles in every mode, for every word, with or without gaps, and across SKP ordered sets of every length.
+
+Written words
+^^^^^^^^^^^^^
+
+After its first written word a locked lane writes every payload word, except:
+
+* the payload words of a 128b/130b SKP ordered set and the words of a flit-mode SKP ordered set;
+* words that complete in a word that is at the pins while ``ctl_stop`` is high;
+* the word that costs lock, and every word after it until the lane locks again;
+* words that are still in the pipeline at a flush (see `Flush`_).
+
+A block with a bad header that does not cost lock is written, and ``rd_side`` shows its bad header.
+A block in which a 256b/257b marker is missing is written unless it costs lock.
+
+Lock loss
+^^^^^^^^^
+
+A lane loses lock after ``LOSS_LIMIT`` consecutive faults (a value of 0 counts as 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - fault
+     - the count is cleared by
+   * - 0, 2
+     - a block of a locked lane whose header is 2'b00 or 2'b11
+     - a block with a good header
+   * - 1
+     - a SKP ordered set whose first word arrives at a flit count other than 0, after SDS
+     - a SKP at flit count 0 after SDS
+   * - 3
+     - a block at which a marker is expected (see `Alignment markers in 256b/257b`_) and whose payload word 0 is not a marker
+     - any marker
+
+Every count is also cleared at a lock loss, a new lock, a flush and a reset.
+Only words that pass the gearbox are checked, so a block that completes while ``ctl_stop`` is high is neither checked nor counted.
+The fault that reaches ``LOSS_LIMIT`` drops that word and all later ones, lowers ``sts_lock`` and pulses ``sts_error`` at the cycles in `Lane timing`_, and adds one to ``LOCK_LOSSES``.
+``BAD_HEADERS`` counts every bad header of a locked lane, the fatal one included.
+The lane then searches again, and can lock on the next pattern as usual.
+
+Alignment markers in 256b/257b
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The lane counts the blocks whose payload word 0 passes the gearbox.
+Let F be the first block that it writes after it locks.
+It expects the first marker at block F + ``AM_SPACING`` − 1, and then ``AM_SPACING`` blocks after the last block that was either a marker or counted as a missing marker.
+A marker in any block restarts the count from that block, so a marker that comes early is never a fault.
+When the lane locks while ``ctl_stop`` is low, F is the block after the lock marker, and the first expected marker is the lock marker plus ``AM_SPACING`` blocks.
+After a pending lock (see `Stop and pending lock`_), F is the first block that starts when ``ctl_stop`` has fallen, which can be several blocks after the lock marker.
+The expected marker is then F − 1 blocks later than the lock marker plus ``AM_SPACING``, and a missing marker is counted that much late.
+This holds exactly for ``AM_SPACING`` of 2 or more.
+
+For example, with ``AM_SPACING`` 8 and ``LOSS_LIMIT`` 1, a lane that locked on a marker in block 0 with ``ctl_stop`` low, and receives no marker in block 8, pulses ``sts_error`` 7 cycles after payload word 0 of block 8 is at the pins.
+If the marker of block 0 was seen while ``ctl_stop`` was high and the first block after ``ctl_stop`` fell is block 3, the same missing marker is counted at block 10.
+
+Marks and sidecar
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - sidecar bit
+     - value
+   * - ``header[1:0]``
+     - the header of the word's block, on every payload word of the block (2'b00 in flit mode)
+   * - ``block_start``
+     - the word is payload word 0 of its block (every word in flit mode)
+   * - ``flit_start``
+     - flit mode only: the word is written at flit count 0 after SDS, and is not SDS itself
+   * - ``marker``
+     - the word is a deskew mark, also shown by ``sts_mark``
+
+The marks are:
+
+* 128b/130b: payload word 0 of a block with header 2'b01 that is not a SKP, when the word is E1h followed by seven 55h symbols (``64'h5555_5555_5555_55E1``);
+* flit mode: a word equal to ``64'h5555_5555_5555_55E1`` outside a SKP ordered set;
+* 64b/66b: payload word 0 of a block with header 2'b01 whose bits 23 to 0 are ``AM_CODE`` and bits 55 to 32 its complement;
+* 256b/257b: the same payload word in a block with header bit 0.
+
+In flit mode the lane counts the words that it writes after SDS modulo 4, and SDS sets the count to 0.
+The first word written after SDS and every fourth written word after it carry ``flit_start``.
+Dropped SKP words are not counted, and a SKP is on a flit boundary when its first word arrives at count 0.
+A flit-mode SKP ordered set starts with a word that is all AAh, and goes on with every following word whose symbol 0 (bits 7 to 0) is AAh, up to and including a word whose symbol 0 is E1h.
+
+A 128b/130b SKP ordered set is a block with header 2'b01 and symbol 0 AAh.
+Its first E1h among symbols 4, 8, 12, 16 and 20 is SKP_END, and three symbols follow it, so the block is 66, 98, 130, 162 or 194 bits long.
+
+Descrambling
+^^^^^^^^^^^^
+
+The descrambler works on the payload words of the lane's own stream, before they are written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - descrambling
+   * - 0, 1
+     - additive, x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1 in Galois form
+   * - 2
+     - self-synchronizing, x^58 + x^39 + 1
+   * - 3
+     - none, words are written as received
+
+In the PCIe modes, bit i of a descrambled word is the word's bit i XOR s[22], after which the state becomes ``{s[21:0], 1'b0} ^ (s[22] ? 23'h210125 : 23'h0)``, for i from 0 to 63.
+Every SDS loads the state with the lane's seed (``SEED0`` for local lane 0, ``SEED1`` for local lane 1) and is written unchanged.
+The descrambled and state-advancing words are, in 128b/130b, every payload word of a block with header 2'b10 that is not a SKP, and in flit mode every word that is neither SDS nor part of a SKP ordered set.
+All other words are written unchanged and leave the state alone.
+The state is zero at the first written word after a lock, so words ahead of the first SDS are written unchanged.
+
+In 64b/66b, output bit i is ``in[i] ^ in[i − 39] ^ in[i − 58]``, where ``in`` is the sequence of payload bits of the lane from its first written word after a lock, without the marker words, and bits ahead of that first word count as zero.
+Marker words are written unchanged and do not enter the sequence.
+Data and control blocks are descrambled alike, bad headers included.
+
+Deskew ring and read port
+-------------------------
+
+Each lane has a ring of ``DESKEW_DEPTH`` (72) slots in its SRAM, with the 5 sidecar bits of each slot in flops.
+A word whose ``sts_ready`` is high in cycle w is written into the slot at the write pointer at the end of cycle w, and the pointer moves on, from slot 71 back to 0.
+
+A ``ctl_read`` of a lane in cycle c reads the slot at its read pointer and moves the pointer on.
+The word and its sidecar are on ``rd_data`` and ``rd_side`` from cycle c + 3, and stay there until the next read of that lane, a reset or a flush changes them.
+A read may be issued in the same cycle as the word's ``sts_ready``, so c ≥ w is enough.
+Both lanes can be read in the same cycle, and reads in consecutive cycles give a new word in every cycle.
+
+The spine must never read an empty ring or let a lane write more than ``DESKEW_DEPTH`` words ahead of its reads.
+A read of an empty ring returns the slot's old SRAM word (unknown if the slot has not been written since power-up) and its sidecar, which is zero when the slot has not been written since the last reset or flush, and it still moves the read pointer, so the ring is one slot out of step from then on.
+A write into a full ring overwrites the oldest unread word.
+
+Lane controls
+-------------
+
+Flush
+^^^^^
+
+``ctl_flush`` high in cycle f clears both lanes at the end of cycle f + 1, and a flush of several cycles acts in each of them.
+
+* ``sts_ready`` and ``sts_mark`` are low from cycle f + 2. The word announced in cycle f + 1, and every other unread word, is lost with the ring.
+* ``rd_data`` and ``rd_side`` are zero from cycle f + 2. A ``ctl_read`` in cycle f gives nothing, and one in cycle f + 1 reads slot 0 of the emptied ring, so the spine must wait for the next ``sts_ready``.
+* ``sts_lock`` is low from cycle f + 3, and ``sts_error`` stays low.
+* Words in the pipeline are dropped, and the lane writes again only after it locks again.
+* The data path takes the mode on ``ctl_mode`` in cycle f.
+* The SDS state, flit count, fault counts, marker count, descrambler state and both ring pointers are cleared.
+
+A flush does not touch the partition registers, the event counters, the register bus, the SRAM contents, the search window or a pending lock.
+
+Stop and pending lock
+^^^^^^^^^^^^^^^^^^^^^
+
+A word at the pins in cycle t while ``ctl_stop`` is high in cycle t completes no payload word, so nothing that completes in it is written.
+A locked lane keeps its lock and its block boundary through the stop, and writes again from the first word at the pins after ``ctl_stop`` has fallen, 5 cycles after that word.
+For example, ``ctl_stop`` high in cycles 50 to 59 in flit mode at full rate leaves ``sts_ready`` low in cycles 55 to 64.
+The flit count and the 256b/257b block count advance only on words that pass, so they do not move during a stop.
+
+A lock pattern that the search sees while ``ctl_stop`` was high with V, or that an unlocked lane sees in a mode other than its data path's, is taken as a pending lock.
+The lane then drops any lock that it had (``sts_lock`` low from cycle v + 4, without ``sts_error``) and follows the new block boundary without writing.
+The pending lock is converted in the first cycle x ≥ v + 3 for which ``ctl_stop`` was low in cycle x − 1 and the data path mode equals the pattern's mode (a flush in cycle f sets the data path mode from cycle f + 2).
+``sts_lock`` rises in cycle x + 2, and the first written word is the first payload word that starts a block and completes in a word at the pins in cycle x − 1 or later.
+A pending lock survives a flush, so the spine's mode change (``ctl_mode`` and ``ctl_stop`` raised, a flush with the new mode, ``ctl_stop`` lowered) keeps a pattern found during the stop.
+A change of ``ctl_mode`` away from the pattern's mode cancels the pending lock.
+A lane that was locked when it took the pending lock, and sees ``ctl_stop`` fall by cycle v + 2, converts in cycle v + 3 without a break in its writing.
+It does not wait for a block start: as for any locked lane after a stop, it writes every payload word that completes in a word at the pins after ``ctl_stop`` has fallen (from cycle v + 1 or v + 2 on), from the middle of the pattern's block if that is where the stream stands, each with the header of its block.
+The rule that a lane never writes the block of its lock pattern holds for every other lock.
+If the new pattern moved the block boundary during such a short stop, the words written from the middle of the pattern's block carry the header of a block on the old boundary. The specification leaves that case open, and no test reaches it.
+
+Enable
+^^^^^^
+
+``ctl_enable`` low for a lane in cycle e stops it from the words at the pins in cycle e on, so its ``sts_ready`` is low from cycle e + 5.
+``sts_lock`` is low from cycle e + 3, without ``sts_error``.
+A disabled lane ignores its words and does not search, and a pending lock is cancelled.
+Its ring and read port keep working, so the spine can still read the words already written.
+When ``ctl_enable`` rises the lane searches again from the words that follow.
+
+Mode
+^^^^
+
+The search uses ``ctl_mode`` from one cycle after the pin, and the data path uses the mode taken at the last flush or reset.
+A locked lane does not react to a new ``ctl_mode`` until it loses lock, is flushed or sees a pattern of the new mode during a stop.
+An unlocked lane whose search mode differs from its data path mode takes a pattern of the search mode as a pending lock.
+
+Examples
+--------
+
+Flit mode lock, lane 0 at full rate, the EIEOS starting at bit 5 of the word at the pins in cycle 20, followed by three words and SDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - at the pins
+     - outputs
+   * - 20 to 22
+     - the EIEOS (V is the word of cycle 22)
+     -
+   * - 23
+     - the first word after the EIEOS completes
+     -
+   * - 24
+     - the second word after the EIEOS completes
+     -
+   * - 26
+     - SDS completes
+     - ``sts_lock`` rises (v + 4)
+   * - 29
+     - ``ctl_read`` of lane 0
+     - ``sts_ready`` for the second word after the EIEOS (24 + 5)
+   * - 31
+     -
+     - ``sts_ready`` and ``sts_mark`` for SDS (26 + 5)
+   * - 32
+     -
+     - ``rd_data`` holds the second word after the EIEOS, unchanged, with ``rd_side`` 5'b00100
+
+Register accesses in consecutive cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - at the pins
+     - ``reg_rvalid``, ``reg_rdata``
+   * - 30
+     - read ``SEED0``
+     -
+   * - 31
+     - write ``SEED0`` = 0x12_3456
+     -
+   * - 32
+     - read ``SEED0``
+     - 1, 0x1D_BFBC
+   * - 33
+     - read address 0x0A
+     - 0, 0x1D_BFBC (the write's answer is the old value with ``reg_rvalid`` low)
+   * - 34
+     - ``reg_valid`` low, ``reg_addr`` 0x02
+     - 1, 0x12_3456
+   * - 35
+     -
+     - 1, 0
+   * - 36
+     -
+     - 0, 0xC1_6821 (``AM_CODE``, although nothing was read)
+
+Checks behind this section
+--------------------------
+
+The lock, first-write and write timings were run for each mode with the lock pattern at all 64 bit offsets, without gaps and with 30% and 60% of the cycles empty (128b/130b at its half rate, with further empty cycles).
+The written words and sidecars were compared with an independent model of the descramblers and sidecar rules for all four modes, over SKP ordered sets of 66, 130 and 194 bits and flit-mode SKP ordered sets.
+Lock loss was run for bad headers in 128b/130b and 64b/66b, misplaced SKP ordered sets in flit mode and a missing marker in 256b/257b, with and without a pending lock.
+Reset, flush, stop, enable, a mode change with and without a flush, reads of an empty ring, and register reads and writes next to these events were each run at least once.
+
+The following statements rest on reading the RTL only:
+
+* after a reset the search sees zeros ahead of the first word, and a flush leaves the search window alone;
+* the SRAM keeps its contents through a reset (it was seen to keep them through a flush);
+* a ``ctl_read`` in cycle s after a reset reads slot 0, and a write into a full ring overwrites the oldest unread word;
+* a ``ctl_flush`` in cycle v + 1 keeps the lane from taking a pattern seen with V;
+* a second SDS reloads the descrambler, and 64b/66b control blocks and blocks with a bad header are descrambled like data blocks;
+* the flit count does not move during a stop;
+* a disabled lane cancels its pending lock and searches again from the words after ``ctl_enable`` rises;
+* a change of ``ctl_mode`` away from the mode of a pending lock cancels it;
+* the lane counts are cleared at a new lock;
+* the marker grid of 256b/257b for ``AM_SPACING`` below 2;
+* writes to read-only registers and to bits that a register does not hold are ignored;
+* the start of writing in mid-block after a pending lock, given under `Stop and pending lock`_.
 
 Configuration packets
 =====================
@@ -366,6 +803,9 @@ Top registers (``target`` 0)
      - ``DESKEW_DEPTH`` − 8
      - the skew limit in words
 
+A read response carries each top register as it stood in the cycle before its data word is first offered on ``cfg_rsp_data``.
+``STATUS`` bits 7:0 are the partitions' ``sts_lock`` outputs registered once in the spine.
+
 Partition registers (``target`` 1 to 4)
 =======================================
 
@@ -435,6 +875,36 @@ Register bus
 ------------
 
 The decoder drives ``reg_valid`` for one cycle per register with ``reg_write``, ``reg_addr`` and ``reg_wdata``.
-A read is answered with ``reg_rvalid`` and ``reg_rdata`` exactly 2 cycles later, counted at the partition pins.
-A write takes effect at the partition 1 cycle after it is registered at the pins.
+The partition registers the bus at its pins and answers from a register, so an access in cycle c at the partition pins gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access in cycle c
+     - ``reg_rvalid`` in cycle c + 2
+     - ``reg_rdata`` in cycle c + 2
+     - effect
+   * - read
+     - 1
+     - the register's value in cycle c + 1
+     -
+   * - write
+     - 0
+     - the register's old value
+     - the new value holds from cycle c + 2, for the lanes and for a read in cycle c + 1 or later
+   * - none (``reg_valid`` low)
+     - 0
+     - the value in cycle c + 1 of the register at ``reg_addr``
+     -
+
+Accesses can follow each other in every cycle.
+An address without a register reads as zero, and a write to it is ignored, as is a write to a read-only register.
+Bits that a register does not hold read as zero and are ignored on a write.
 No partition register is wider than 24 bits, so the bus carries 24 data bits and the decoder returns bits 31 to 24 as zero.
+
+Because a read returns the state of cycle c + 1, the lane status and the counters relate to the lane outputs as follows.
+
+* The lock bit of ``LANE_STATUS`` equals ``sts_lock`` of the lane in cycle c + 2, the cycle of ``reg_rvalid``.
+* The SDS bit is set from the cycle in which the lane's first SDS after lock raises ``sts_mark``, and cleared from the cycle in which ``sts_lock`` falls and from cycle f + 2 of a flush in cycle f.
+* ``BAD_HEADERS`` includes a bad header whose payload word 0 completed in a word at the pins in cycle c − 4 or earlier.
+* ``LOCK_LOSSES`` includes a lock loss whose ``sts_error`` pulse is in cycle c + 1 or earlier.

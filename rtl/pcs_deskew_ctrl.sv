@@ -13,6 +13,7 @@ module pcs_deskew_ctrl #(
   input  logic [7:0]  lane_active,
   input  logic [7:0]  sts_ready,
   input  logic [7:0]  sts_mark,
+  input  logic [7:0]  sts_error,
   output logic [7:0]  ctl_read,
   output logic        row_read,
   output logic [7:0]  lane_valid,
@@ -56,8 +57,10 @@ module pcs_deskew_ctrl #(
   logic [7:0]                 row_lane;
   logic                       all_marked;
   logic                       align_now;
+  logic                       row_ready;
   logic                       row_ok;
   logic                       overflow;
+  logic                       lock_lost;
   logic [7:0]                 dump;
   logic [7:0]                 read;
   logic [7:0]                 pre_step;
@@ -85,9 +88,15 @@ module pcs_deskew_ctrl #(
   always_comb begin
     all_marked = (marked_after | ~lane_active) == '1 && lane_active != '0;
     align_now = !aligned && all_marked && over_skew == '0;
-    row_ok = (aligned || align_now) && (~lane_active | (held_waiting & ~pre_some)) == '1;
-    overflow = aligned && !row_ok && (lane_active & near_full) != '0;
-    if (overflow) begin
+
+    row_ready = (aligned || align_now) && (~lane_active | (held_waiting & ~pre_some)) == '1;
+    overflow = aligned && !row_ready && (lane_active & near_full) != '0;
+
+    // A lock loss ends alignment as an overflow does, because the lane may relock on another word
+    // than the others. It counts no deskew error.
+    lock_lost = aligned && (lane_active & sts_error) != '0;
+    row_ok = row_ready && !lock_lost;
+    if (overflow || lock_lost) begin
       dump = lane_active;
     end else if (aligned) begin
       dump = '0;
@@ -171,7 +180,7 @@ module pcs_deskew_ctrl #(
         end
       end
       lane_marked <= marked_after & ~dump;
-      aligned <= (aligned || align_now) && !overflow;
+      aligned <= (aligned || align_now) && !overflow && !lock_lost;
     end
   end
 
@@ -209,6 +218,8 @@ module pcs_deskew_ctrl #(
         error_lanes <= '0;
       end else if (overflow) begin
         error_lanes <= 8'd1;
+      end else if (lock_lost) begin
+        error_lanes <= '0;
       end else begin
         error_lanes <= dump;
       end

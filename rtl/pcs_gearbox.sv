@@ -115,6 +115,7 @@ module pcs_gearbox (
   logic       payload_first;
   logic       first_pending;
   logic       deliver;
+  logic       header_take;
 
   assign pointer_now = load_valid ? load_pointer : pointer;
   assign room_now = load_valid ? load_room : room;
@@ -154,6 +155,10 @@ module pcs_gearbox (
   // find its header already taken.
   assign deliver = payload_ready && !in_stop && run && !loss && !flush && (payload_first || !first_pending);
 
+  // Block starts in a stop are not delivered, but their header is still taken, because a locked
+  // lane writes the rest of the block from the first word after the stop.
+  assign header_take = payload_ready && payload_first && run && !loss && !flush;
+
   always_ff @(posedge clk) begin
     if (reset || !run) begin
       first_pending <= 1'b1;
@@ -163,6 +168,7 @@ module pcs_gearbox (
   end
 
   logic       g1_ready;
+  logic       g1_header;
   logic [5:0] g1_shift;
   logic       g1_block_start;
   logic       g1_first;
@@ -171,12 +177,14 @@ module pcs_gearbox (
   always_ff @(posedge clk) begin
     if (reset) begin
       g1_ready <= 1'b0;
+      g1_header <= 1'b0;
       g1_shift <= '0;
       g1_block_start <= 1'b0;
       g1_first <= 1'b0;
       g1_mode <= '0;
     end else begin
       g1_ready <= deliver;
+      g1_header <= header_take;
       g1_shift <= ~payload_offset[5:0];
       g1_block_start <= payload_first;
       g1_first <= first_pending;
@@ -196,6 +204,7 @@ module pcs_gearbox (
 
   // G2: byte select
   logic        g2_valid;
+  logic        g2_header;
   logic [2:0]  g2_fine;
   logic        g2_block_start;
   logic        g2_first;
@@ -204,7 +213,7 @@ module pcs_gearbox (
   logic [72:0] coarse;
 
   always_ff @(posedge clk) begin
-    if (g1_ready) begin
+    if (g1_ready || g1_header) begin
       coarse <= window[{2'd0, g1_shift[5:3], 3'd0} +: 73];
     end
   end
@@ -212,6 +221,7 @@ module pcs_gearbox (
   always_ff @(posedge clk) begin
     if (reset) begin
       g2_valid <= 1'b0;
+      g2_header <= 1'b0;
       g2_fine <= '0;
       g2_block_start <= 1'b0;
       g2_first <= 1'b0;
@@ -219,6 +229,7 @@ module pcs_gearbox (
       g2_mode <= '0;
     end else begin
       g2_valid <= g1_ready && !loss && !flush;
+      g2_header <= g1_header && !loss && !flush;
       g2_fine <= g1_shift[2:0];
       g2_block_start <= g1_block_start;
       g2_first <= g1_first;
@@ -264,7 +275,7 @@ module pcs_gearbox (
       word_block_start <= g2_deliver && g2_block_start;
       word_skp <= g2_deliver && g2_skp;
       word_first <= g2_deliver && g2_first;
-      if (g2_deliver && g2_block_start) begin
+      if (g2_header && !loss && !flush) begin
         word_header <= header_now;
       end
     end

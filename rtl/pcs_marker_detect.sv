@@ -55,6 +55,8 @@ module pcs_marker_detect (
   logic        lose_now;
   logic        dropping;
   logic        write_now;
+  logic        locked_q;
+  logic        sds_found;
 
   assign pcie_mode = !mode[1];
   assign flit_mode = mode == 2'd1;
@@ -97,8 +99,8 @@ module pcs_marker_detect (
   assign fault_limit = loss_limit == 4'd0 ? 4'd1 : loss_limit;
   assign last_fault = faults >= fault_limit - 4'd1;
 
-  assign skp_misplaced = word_valid && skp_first && sds_seen && flit_count != 2'd0;
-  assign skp_placed = word_valid && skp_first && sds_seen && flit_count == 2'd0;
+  assign skp_misplaced = word_valid && skp_first && sds_found && flit_count != 2'd0;
+  assign skp_placed = word_valid && skp_first && sds_found && flit_count == 2'd0;
 
   assign counted_block = word_valid && mode == 2'd3 && word_block_start;
   assign am_missing = counted_block && !am && am_seen && blocks_left == 16'd0;
@@ -109,12 +111,18 @@ module pcs_marker_detect (
   assign drop = word_skp || flit_skp;
   assign write_now = word_valid && !drop && !lose_now && !dropping;
 
-  assign flit_start = flit_mode && sds_seen && flit_count == 2'd0;
+  assign flit_start = flit_mode && sds_found && flit_count == 2'd0;
+
+  // Clear a cycle after lock falls, because a disable drops lock while the last word taken under it
+  // is still one stage short of D, and that word is checked and written like the ones before it.
+  always_ff @(posedge clk) begin
+    locked_q <= locked;
+  end
 
   always_ff @(posedge clk) begin
-    if (reset || flush || !locked) begin
+    if (reset || flush || !locked_q) begin
       in_skp <= 1'b0;
-      sds_seen <= 1'b0;
+      sds_found <= 1'b0;
       flit_count <= '0;
       faults <= '0;
       am_seen <= 1'b0;
@@ -126,12 +134,12 @@ module pcs_marker_detect (
       end
 
       if (sds) begin
-        sds_seen <= 1'b1;
+        sds_found <= 1'b1;
       end
 
       if (sds) begin
         flit_count <= '0;
-      end else if (write_now && sds_seen) begin
+      end else if (write_now && sds_found) begin
         flit_count <= flit_count + 2'd1;
       end
 
@@ -161,6 +169,9 @@ module pcs_marker_detect (
       end
     end
   end
+
+  // SDS status bit, low from the cycle after lock falls as before
+  assign sds_seen = sds_found && locked_q;
 
   // D stage outputs, with the status copies kept for the partition pins
   always_ff @(posedge clk) begin

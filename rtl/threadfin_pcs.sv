@@ -35,10 +35,7 @@ module threadfin_pcs (
   logic [7:0]   pair_sts_ready;
   logic [7:0]   pair_sts_mark;
   logic [7:0]   pair_sts_lock;
-  // verilator lint_off UNUSEDSIGNAL
-  // A lane that loses lock stops writing, and the deskew controller sees that in its fill counts.
   logic [7:0]   pair_sts_error;
-  // verilator lint_on UNUSEDSIGNAL
   logic [3:0]   pair_reg_rvalid;
   logic [95:0] pair_reg_rdata;
   logic [7:0]   ctl_mode;
@@ -56,6 +53,7 @@ module threadfin_pcs (
   logic [7:0]   sts_ready;
   logic [7:0]   sts_mark;
   logic [7:0]   sts_lock;
+  logic [7:0]   sts_error;
   logic [3:0]   reg_rvalid;
   logic [95:0] reg_rdata;
 
@@ -352,6 +350,15 @@ module threadfin_pcs (
     .reg_wdata(reg_wdata[95:72])
   );
 
+  // Station copies of sts_error
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sts_error <= '0;
+    end else begin
+      sts_error <= pair_sts_error;
+    end
+  end
+
   // Top's own chains are stitched after placement
   assign scan_out[3:0] = '0;
 
@@ -363,6 +370,7 @@ module threadfin_pcs (
     .lane_active(lane_active),
     .sts_ready(sts_ready),
     .sts_mark(sts_mark),
+    .sts_error(sts_error),
     .ctl_read(ctl_read),
     .row_read(row_read),
     .lane_valid(lane_valid),

@@ -116,6 +116,7 @@ package threadfin_pcs_model;
     int nbits;
     int hdr_bits;
     int done;
+    int first_cyc;
     longint start_bit;
     logic [1:0] header;
     logic [63:0] line[4];
@@ -136,27 +137,85 @@ package threadfin_pcs_model;
     int skew;
   endclass
 
+  // A stretch of aligned rows, from the decision that pairs the marks to the overflow or lock loss that ends it
+  class episode;
+    int number;
+    int align_cyc;
+    int skew;
+    int first_row_cyc;
+    int end_cyc;
+    int first_pre_cyc;
+    int last_row;
+    string cause;
+  endclass
+
+  // The deskew controller, stepped once per pin cycle on the words that complete in that cycle. A read that it
+  // decides for pin cycle c leaves the output pins in cycle c + LATENCY_MIN.
   class deskew_predictor;
     logic [7:0] enable;
     int count[LANES];
     mark_gen generations[$];
+    int worst_failed_skew;
+
+    bit wrote[LANES];
+    bit wrote_mark[LANES];
+    int wrote_number[LANES];
+    int unread[LANES][$];
+    int pre[LANES];
+    int held[LANES];
+    bit marked[LANES];
+    bit aligned;
+    int errors;
+    int most_held;
+    episode episodes[$];
     int align_number;
     int align_cyc;
     int align_skew;
-    int worst_failed_skew;
+    int now_cyc;
+    logic [LANES-1:0] loss_at[int];
+    bit loss_unplaced[LANES];
 
     function new(logic [7:0] enable);
       this.enable = enable;
-      foreach (count[l]) count[l] = 0;
+      foreach (count[l]) begin
+        count[l] = 0;
+        wrote[l] = 0;
+        pre[l] = 0;
+        held[l] = 0;
+        marked[l] = 0;
+      end
+      aligned = 0;
+      errors = 0;
+      most_held = 0;
       align_number = -1;
       align_cyc = -1;
       align_skew = -1;
       worst_failed_skew = -1;
+      now_cyc = -1;
+    endfunction
+
+    // A lock loss whose sts_error reaches the controller with the words of pin cycle c. An unplaced one is
+    // known only to within a few blocks.
+    function void lose(int lane, int c, bit exact);
+      if (!exact) begin
+        loss_unplaced[lane] = 1;
+        return;
+      end
+      if (c <= now_cyc)
+        $error("model: lane %0d lock loss for pin cycle %0d reported in pin cycle %0d", lane, c, now_cyc);
+      if (!loss_at.exists(c))
+        loss_at[c] = '0;
+      loss_at[c][lane] = 1'b1;
     endfunction
 
     function void note(int lane, int number, int c, bit mark);
       mark_gen g;
       count[lane]++;
+      if (wrote[lane])
+        $error("model: lane %0d completes two words in pin cycle %0d", lane, c);
+      wrote[lane] = 1;
+      wrote_mark[lane] = mark;
+      wrote_number[lane] = number;
       if (!mark)
         return;
       g = null;
@@ -195,13 +254,156 @@ package threadfin_pcs_model;
           continue;
         generations[i].done = 1;
         generations[i].skew = s;
-        if (s <= SKEW_WORDS && align_number < 0) begin
-          align_number = generations[i].number;
-          align_cyc = c;
-          align_skew = s;
-        end else if (s > SKEW_WORDS && s > worst_failed_skew)
+        if (s > SKEW_WORDS && s > worst_failed_skew)
           worst_failed_skew = s;
       end
+      decide(c);
+    endfunction
+
+    function int fill(int l);
+      return pre[l] + held[l];
+    endfunction
+
+    // One decision of the controller. Words written before a lane's mark are read at once, one a cycle, and the
+    // mark and later words are held until every enabled lane holds a mark. A lane that writes more than
+    // SKEW_WORDS words after its mark before that drops its mark. Once paired, a row is read in every cycle in
+    // which each lane holds a word. A lane whose fill would pass DESKEW_DEPTH - 4 (the ring less the 3 words
+    // in flight and the row being read) ends the stretch, and so does a lock loss of any enabled lane, with no
+    // deskew error. Either returns every lane to pre-alignment.
+    function void decide(int c);
+      bit now_marked[LANES];
+      bit to_held[LANES];
+      bit over[LANES];
+      bit dump;
+      bit read;
+      bit all_marked;
+      bit any_over;
+      bit align_now;
+      bit row;
+      bit overflow;
+      bit lost;
+      bit ending;
+
+      now_cyc = c;
+      lost = 0;
+      for (int l = 0; l < LANES; l++) begin
+        if (!enable[l])
+          continue;
+        if (aligned && loss_unplaced[l])
+          $error("model: lane %0d loses lock while aligned in a cycle that the model cannot place (pin cycle %0d)",
+                 l, c);
+        loss_unplaced[l] = 0;
+        if (loss_at.exists(c) && loss_at[c][l])
+          lost = 1;
+      end
+      if (loss_at.exists(c))
+        loss_at.delete(c);
+
+      all_marked = enable != 0;
+      any_over = 0;
+      for (int l = 0; l < LANES; l++) begin
+        now_marked[l] = 0;
+        to_held[l] = 0;
+        over[l] = 0;
+        if (!enable[l]) begin
+          wrote[l] = 0;
+          continue;
+        end
+        if (wrote[l])
+          unread[l].push_back(wrote_number[l]);
+        now_marked[l] = marked[l] || (wrote[l] && wrote_mark[l]);
+        to_held[l] = wrote[l] && now_marked[l];
+        over[l] = to_held[l] && held[l] == SKEW_WORDS + 1;
+        all_marked &= now_marked[l];
+        any_over |= over[l];
+      end
+      align_now = !aligned && all_marked && !any_over;
+      row = aligned || align_now;
+      overflow = 0;
+      for (int l = 0; l < LANES; l++)
+        if (enable[l] && (pre[l] > 0 || (held[l] == 0 && !to_held[l])))
+          row = 0;
+      for (int l = 0; l < LANES; l++)
+        if (enable[l] && aligned && !row && wrote[l] && fill(l) == DESKEW_DEPTH - 4)
+          overflow = 1;
+      lost &= aligned;
+      ending = overflow || lost;
+      if (ending)
+        row = 0;
+
+      if (align_now) begin
+        episode e;
+        e = new;
+        e.number = -1;
+        e.align_cyc = c;
+        e.skew = 0;
+        e.first_row_cyc = -1;
+        e.end_cyc = -1;
+        e.first_pre_cyc = -1;
+        e.last_row = -1;
+        e.cause = "";
+        for (int l = 0; l < LANES; l++) begin
+          int mark_at;
+          if (!enable[l])
+            continue;
+          mark_at = unread[l].size() - held[l] - int'(to_held[l]);
+          if (e.number < 0 || unread[l][mark_at] < e.number)
+            e.number = unread[l][mark_at];
+          if (held[l] + int'(to_held[l]) - 1 > e.skew)
+            e.skew = held[l] + int'(to_held[l]) - 1;
+        end
+        episodes.push_back(e);
+        if (episodes.size() == 1) begin
+          align_number = e.number;
+          align_cyc = c;
+          align_skew = e.skew;
+        end
+      end
+      if (ending) begin
+        episodes[$].end_cyc = c;
+        episodes[$].cause = overflow ? "overflow" : "lock loss";
+      end
+
+      for (int l = 0; l < LANES; l++) begin
+        if (!enable[l])
+          continue;
+        dump = ending || (!aligned && over[l]);
+        read = row || pre[l] > 0 || (wrote[l] && !now_marked[l]) || (dump && (fill(l) > 0 || wrote[l]));
+        if (read) begin
+          int number;
+          if (unread[l].size() == 0)
+            $error("model: lane %0d read with an empty ring in pin cycle %0d", l, c);
+          else begin
+            number = unread[l].pop_front();
+            if (row) begin
+              if (episodes[$].first_row_cyc < 0)
+                episodes[$].first_row_cyc = c;
+              episodes[$].last_row = number;
+            end else if (episodes.size() > 0 && episodes[$].end_cyc >= 0 && episodes[$].first_pre_cyc < 0)
+              episodes[$].first_pre_cyc = c;
+          end
+        end
+        if (dump) begin
+          pre[l] = pre[l] + held[l] + int'(wrote[l]) - int'(read);
+          held[l] = 0;
+          errors += int'(!ending);
+        end else begin
+          if (pre[l] > 0 && !(wrote[l] && !now_marked[l]))
+            pre[l]--;
+          if (to_held[l] && !row)
+            held[l]++;
+          else if (!to_held[l] && row)
+            held[l]--;
+        end
+        marked[l] = now_marked[l] && !dump;
+        wrote[l] = 0;
+        if (aligned && held[l] > most_held)
+          most_held = held[l];
+        if (unread[l].size() != fill(l) || fill(l) > DESKEW_DEPTH - 4)
+          $error("model: lane %0d holds %0d words with a fill of %0d in pin cycle %0d", l, unread[l].size(), fill(l), c);
+      end
+      errors += int'(overflow);
+      aligned = (aligned || align_now) && !ending;
     endfunction
   endclass
 
@@ -286,6 +488,18 @@ package threadfin_pcs_model;
     bit block_optional;
     int stop_cyc;
     int start_hi_cyc;
+    bit lock_exact;
+    int fall_cyc;
+    longint words_out;
+    int word_cyc[16];
+    int now_cyc;
+    bit pattern_wait;
+    longint pattern_word;
+    int boundary_relocks;
+
+    // sts_lock at the partition pins as steps (first cycle, value), with -1 where the model cannot place it
+    int lock_step_cyc[$];
+    int lock_step_val[$];
     bit seen_mark;
     int last_number;
     int lock_losses;
@@ -308,6 +522,11 @@ package threadfin_pcs_model;
       last_valid = 0;
       stall_from = 0;
       stall_until = 0;
+      words_out = 0;
+      now_cyc = 0;
+      pattern_wait = 0;
+      fall_cyc = -1;
+      boundary_relocks = 0;
       rx_phase = -1;
       reset();
       new_phase(0);
@@ -362,6 +581,7 @@ package threadfin_pcs_model;
       buffer = '0;
       buffered = 0;
       bits_in = bits_out;
+      pattern_wait = 0;
     endfunction
 
     function void stop(int c);
@@ -435,6 +655,7 @@ package threadfin_pcs_model;
       t.first_number = tx_number;
       t.start_bit = bits_in;
       t.done = 0;
+      t.first_cyc = -1;
       t.dropped = 0;
       t.header = 2'b00;
       t.nwords = 0;
@@ -630,6 +851,7 @@ package threadfin_pcs_model;
 
     // Word for pin cycle c, or no valid
     function bit drive(int c, output logic [63:0] word);
+      now_cyc = c;
       word = random64();
       while (buffered < 64 && queued.size() > 0)
         serialize(queued.pop_front());
@@ -649,6 +871,12 @@ package threadfin_pcs_model;
       buffer = buffer >> 64;
       buffered -= 64;
       bits_out += 64;
+      word_cyc[words_out % 16] = c;
+      if (pattern_wait && words_out == pattern_word) begin
+        pattern_wait = 0;
+        take_pattern(c);
+      end
+      words_out++;
       receive(c);
       return 1;
     endfunction
@@ -667,12 +895,45 @@ package threadfin_pcs_model;
       sds_seen = 0;
       last_number = -1;
       run++;
+      fall_cyc = -1;
+      pattern_wait = 0;
+      lock_step(now_cyc, -1);
+    endfunction
+
+    function void lock_step(int c, int value);
+      int i;
+      i = lock_step_cyc.size();
+      while (i > 0 && lock_step_cyc[i - 1] > c)
+        i--;
+      lock_step_cyc.insert(i, c);
+      lock_step_val.insert(i, value);
+    endfunction
+
+    // sts_lock in cycle c: 1, 0, or -1 when unknown
+    function int lock_seen(int c);
+      for (int i = lock_step_cyc.size() - 1; i >= 0; i--)
+        if (lock_step_cyc[i] <= c)
+          return lock_step_val[i];
+      return -1;
+    endfunction
+
+    // A step of sts_lock within a cycle of c, so that a sample of cycle c tells it to the cycle
+    function bit lock_step_near(int c);
+      foreach (lock_step_cyc[i])
+        if ((lock_step_cyc[i] == c || lock_step_cyc[i] == c + 1) && lock_step_val[i] >= 0)
+          return 1;
+      return 0;
     endfunction
 
     function void receive(int c);
       while (pending.size() > 0) begin
         tx_unit t;
         t = pending[0];
+        if (t.first_cyc < 0 && t.start_bit + 63 < bits_out) begin
+          t.first_cyc = c;
+          if (t.kind == U_SKP)
+            skp_start(t, c);
+        end
         while (t.done < t.nwords && t.word_end(t.done) < bits_out) begin
           rx_word(t, t.done, c);
           t.done++;
@@ -684,7 +945,30 @@ package threadfin_pcs_model;
       end
     endfunction
 
-    function void lock();
+    // The search sees a pattern with the word V, the second valid word after the one that holds its first bit
+    // (the third when that bit is bit 63), and the lane takes it when sts_lock is low 3 cycles after V.
+    function void seen_pattern(tx_unit t);
+      longint v_word;
+      v_word = t.start_bit / 64 + 2 + longint'(t.start_bit % 64 == 63);
+      if (v_word < words_out)
+        take_pattern(word_cyc[v_word % 16]);
+      else begin
+        pattern_wait = 1;
+        pattern_word = v_word;
+      end
+    endfunction
+
+    function void take_pattern(int v);
+      if (locked || (fall_cyc >= 0 && fall_cyc > v + 3))
+        return;
+      if (fall_cyc == v + 3)
+        boundary_relocks++;
+      lock(v);
+    endfunction
+
+    function void lock(int v);
+      lock_exact = stop_cyc < 0 && (start_hi_cyc < 0 || v > start_hi_cyc);
+      lock_step(v + 4, lock_exact ? 1 : -1);
       locked = 1;
       run++;
       blocks = 0;
@@ -700,8 +984,14 @@ package threadfin_pcs_model;
       sds_seen = 0;
     endfunction
 
-    function void lose();
+    // The fault in the word that completes in cycle p drops sts_lock from p + 5, or p + 7 for a misplaced SKP
+    // or a missing marker. sts_error pulses in that same cycle, which is when the controller sees the words of
+    // pin cycle fall_cyc - 5.
+    function void lose(int p, bit exact);
       locked = 0;
+      fall_cyc = p + (rx_mode == 1 || rx_mode == 3 ? 7 : 5);
+      lock_step(fall_cyc, exact ? 0 : -1);
+      phases.predictor[rx_phase].lose(id, fall_cyc - 5, exact);
       if (lock_losses < 16'hFFFF)
         lock_losses++;
     endfunction
@@ -743,19 +1033,19 @@ package threadfin_pcs_model;
             count_bad_header();
             bad_run++;
             if (bad_run >= limit()) begin
-              lose();
+              lose(c, 1);
               return 0;
             end
           end else
             bad_run = 0;
         end
         3: begin
-          // The block counts markers from its first written block, which may be the second or third after the
-          // lock marker. Until a marker restarts the count, a loss may come up to 2 blocks late, so the block
-          // where the count runs out and the next one may still be written.
+          // A lane that took its lock in a drain counts markers from the first block after ctl_stop falls,
+          // which the model does not know, so until a marker restarts the count a loss may come up to 2 blocks
+          // late, and the block where the count runs out and the next one may still be written.
           if (loss_slack == 0) begin
             loss_slack = -1;
-            lose();
+            lose(c, 0);
             return 0;
           end
           if (loss_slack > 0) begin
@@ -763,22 +1053,22 @@ package threadfin_pcs_model;
             block_optional = 1;
             return 1;
           end
+          if (t.header == 2'b00 && is_am(t.line[0], am_code)) begin
+            am_miss = 0;
+            am_found = 1;
+            block_mark = 1;
+            am_pos = 1 % am_spacing;
+            return 1;
+          end
           if (am_pos == 0) begin
-            if (t.header == 2'b00 && is_am(t.line[0], am_code)) begin
-              am_miss = 0;
-              am_found = 1;
-              block_mark = 1;
+            am_miss++;
+            if (am_miss >= limit() && (am_found || lock_exact)) begin
+              lose(c, 1);
+              return 0;
             end
-            else begin
-              am_miss++;
-              if (am_miss >= limit() && am_found) begin
-                lose();
-                return 0;
-              end
-              if (am_miss >= limit()) begin
-                loss_slack = 1;
-                block_optional = 1;
-              end
+            if (am_miss >= limit()) begin
+              loss_slack = 1;
+              block_optional = 1;
             end
           end
           am_pos = (am_pos + 1) % am_spacing;
@@ -814,16 +1104,15 @@ package threadfin_pcs_model;
           emit(t, k, w, t.header, k == 0, 0, mark, c);
         end
         1: begin
-          if (!sds_seen) begin
-            bit mark;
-            mark = w == SDS_WORD;
-            if (mark) begin
-              sds_seen = 1;
-              rx_lfsr = seed;
-              flit_count = 0;
-            end
-            emit(t, k, w, 2'b00, 1, 0, mark, c);
-          end else begin
+          // Every SDS is a mark and restarts the descrambler and the flit count, also after data.
+          if (w == SDS_WORD) begin
+            sds_seen = 1;
+            rx_lfsr = seed;
+            flit_count = 0;
+            emit(t, k, w, 2'b00, 1, 0, 1, c);
+          end else if (!sds_seen)
+            emit(t, k, w, 2'b00, 1, 0, 0, c);
+          else begin
             emit(t, k, pcie_descramble(w), 2'b00, 1, flit_count == 0, 0, c);
             flit_count = (flit_count + 1) % 4;
           end
@@ -853,9 +1142,9 @@ package threadfin_pcs_model;
         return;
       if (!locked) begin
         case (rx_mode)
-          0, 1: if (t.kind == U_EIEOS) lock();
-          2: if (t.header == 2'b01 && is_am(t.line[0], am_code)) lock();
-          default: if (t.header == 2'b00 && is_am(t.line[0], am_code)) lock();
+          0, 1: if (t.kind == U_EIEOS) seen_pattern(t);
+          2: if (t.header == 2'b01 && is_am(t.line[0], am_code)) seen_pattern(t);
+          default: if (t.header == 2'b00 && is_am(t.line[0], am_code)) seen_pattern(t);
         endcase
         return;
       end
@@ -864,14 +1153,19 @@ package threadfin_pcs_model;
       blocks++;
       if (rx_mode == 0)
         bad_run = 0;
-      if (rx_mode == 1 && sds_seen) begin
-        if (flit_count == 0)
-          skp_run = 0;
-        else begin
-          skp_run++;
-          if (skp_run >= limit())
-            lose();
-        end
+    endfunction
+
+    // A flit-mode SKP is judged at its first word, so that a loss reaches the controller's model in time.
+    function void skp_start(tx_unit t, int c);
+      rx_sync(t.phase);
+      if (!enabled || !locked || rx_mode != 1 || !sds_seen)
+        return;
+      if (flit_count == 0)
+        skp_run = 0;
+      else begin
+        skp_run++;
+        if (skp_run >= limit())
+          lose(c, 1);
       end
     endfunction
 
@@ -913,11 +1207,13 @@ package threadfin_pcs_model;
     int cur_phase;
     bit in_run[LANES];
     int lane_run[LANES];
+    int run_first[LANES];
     bit aligned;
     bit end_aligned;
     bit phase_aligned;
-    bit allow_unalign;
+    int episode_index;
     int first_aligned_cyc;
+    int last_aligned_number;
     logic [24:0] lane_map;
     logic [24:0] next_map;
     bit map_pending;
@@ -955,12 +1251,14 @@ package threadfin_pcs_model;
       foreach (in_run[l]) begin
         in_run[l] = 0;
         lane_run[l] = -1;
+        run_first[l] = -1;
       end
       aligned = 0;
       end_aligned = 0;
       phase_aligned = 0;
-      allow_unalign = 0;
+      episode_index = 0;
       first_aligned_cyc = -1;
+      last_aligned_number = -1;
     endfunction
 
     function void error(string msg);
@@ -970,7 +1268,7 @@ package threadfin_pcs_model;
       else if (errors == max_print + 1)
         $display("BENCH ERROR: further errors are counted but not printed");
       // Stop a hopeless run early, so that a broken design costs little time
-      if (errors >= 500) begin
+      if (errors == 500) begin
         $display("BENCH FAIL: %0d errors, run stopped", errors);
         $finish;
       end
@@ -1090,6 +1388,8 @@ package threadfin_pcs_model;
       e = lanes[l].expected[i];
       for (int n = 0; n <= i; n++)
         void'(lanes[l].expected.pop_front());
+      if (!in_run[l] || lane_run[l] != e.run)
+        run_first[l] = e.number;
       in_run[l] = 1;
       lane_run[l] = e.run;
       return e;
@@ -1191,6 +1491,9 @@ package threadfin_pcs_model;
       end
 
       predictor = phases.predictor[cur_phase];
+      while (!aligned && episode_index < predictor.episodes.size() &&
+             predictor.episodes[episode_index].first_row_cyc < 0 && predictor.episodes[episode_index].end_cyc >= 0)
+        episode_index++;
       got_any = 0;
       foreach (got[j])
         if (got[j] != null)
@@ -1220,22 +1523,33 @@ package threadfin_pcs_model;
             error($sformatf("cycle %0d: first aligned row, slot %0d is not a mark (%s)", out_cycle, j, got[j].show()));
         end
         if (!aligned) begin
-          if (!phase_aligned) begin
-            if (predictor.align_number < 0)
-              error($sformatf("cycle %0d: aligned row at number %0d, but no mark generation is within the skew limit",
-                              out_cycle, number));
-            else if (number != predictor.align_number)
+          if (episode_index >= predictor.episodes.size())
+            error($sformatf("cycle %0d: aligned row at number %0d, but no mark generation is within the skew limit",
+                            out_cycle, number));
+          else begin
+            episode ep;
+            ep = predictor.episodes[episode_index];
+            if (number != ep.number)
               error($sformatf("cycle %0d: first aligned row is number %0d, expected number %0d (skew %0d words)",
-                              out_cycle, number, predictor.align_number, predictor.align_skew));
+                              out_cycle, number, ep.number, ep.skew));
+            else if (out_cycle != ep.first_row_cyc + LATENCY_MIN)
+              error($sformatf("cycle %0d: first aligned row number %0d, expected in cycle %0d", out_cycle, number,
+                              ep.first_row_cyc + LATENCY_MIN));
+          end
+          if (!phase_aligned) begin
             phase_aligned = 1;
             first_aligned_cyc = out_cycle;
-          end else if (!allow_unalign)
-            error($sformatf("cycle %0d: alignment was lost and found again without a cause", out_cycle));
+          end
         end
+        if (episode_index < predictor.episodes.size() && predictor.episodes[episode_index].end_cyc >= 0 &&
+            out_cycle >= predictor.episodes[episode_index].end_cyc + LATENCY_MIN)
+          error($sformatf("cycle %0d: aligned row number %0d after the %s of pin cycle %0d", out_cycle, number,
+                          predictor.episodes[episode_index].cause, predictor.episodes[episode_index].end_cyc));
+        last_aligned_number = number;
         if (newest >= 0 && newest < (1 << 30)) begin
           latency = out_cycle - newest;
           if (latency < LATENCY_MIN ||
-              (latency > LATENCY_MAX && predictor.worst_failed_skew < 0 && !allow_unalign)) begin
+              (latency > LATENCY_MAX && predictor.worst_failed_skew < 0)) begin
             string pins;
             pins = "";
             foreach (got[j])
@@ -1253,14 +1567,29 @@ package threadfin_pcs_model;
           end
         end
       end else begin
-        if (phase_aligned && aligned && !allow_unalign)
-          error($sformatf("cycle %0d: pre-alignment row after alignment without a cause", out_cycle));
+        if (aligned) begin
+          if (episode_index < predictor.episodes.size() && predictor.episodes[episode_index].end_cyc >= 0) begin
+            episode ep;
+            ep = predictor.episodes[episode_index];
+            if (ep.first_pre_cyc < 0 || out_cycle != ep.first_pre_cyc + LATENCY_MIN)
+              error($sformatf("cycle %0d: pre-alignment row, expected first in cycle %0d after the %s of pin cycle %0d",
+                              out_cycle, ep.first_pre_cyc + LATENCY_MIN, ep.cause, ep.end_cyc));
+            if (last_aligned_number != ep.last_row)
+              error($sformatf("cycle %0d: aligned rows ended at number %0d, expected at number %0d before the %s",
+                              out_cycle, last_aligned_number, ep.last_row, ep.cause));
+            episode_index++;
+          end else
+            error($sformatf("cycle %0d: pre-alignment row after alignment without a cause", out_cycle));
+        end
         foreach (got[j]) begin
           if (got[j] == null || got[j].wild)
             continue;
-          if (predictor.align_number >= 0 && got[j].number >= predictor.align_number && !allow_unalign)
+          if (episode_index < predictor.episodes.size() && got[j].number >= predictor.episodes[episode_index].number)
             error($sformatf("cycle %0d: slot %0d word number %0d came out before alignment, lanes align at %0d",
-                            out_cycle, j, got[j].number, predictor.align_number));
+                            out_cycle, j, got[j].number, predictor.episodes[episode_index].number));
+          if (episode_index > 0 && got[j].number <= predictor.episodes[episode_index - 1].last_row)
+            error($sformatf("cycle %0d: slot %0d word number %0d came out unaligned, aligned rows ran to number %0d",
+                            out_cycle, j, got[j].number, predictor.episodes[episode_index - 1].last_row));
           latency = out_cycle - got[j].cyc;
           if (latency < LATENCY_MIN || (got[j].prompt && !got[j].optional && latency > LATENCY_MAX))
             error($sformatf("cycle %0d: pre-alignment word %s latency %0d cycles", out_cycle, got[j].show(), latency));

@@ -87,6 +87,7 @@ module threadfin_pcs_tb;
   int packet_last_cyc = 0;
   int response_hold_until = 0;
   logic [31:0] responses[$];
+  int response_cyc[$];
   bit response_stalled = 1'b0;
   logic [31:0] response_stalled_data = '0;
   int tag = 1;
@@ -113,6 +114,7 @@ module threadfin_pcs_tb;
 
   int cut_all_at = -1;
   int worst_relock = -1;
+  int reset_phase = 0;
 
   // lane 0 bad header count by pin cycle, for the counter read
   int bad_count_cyc[$];
@@ -269,6 +271,7 @@ module threadfin_pcs_tb;
     response_stalled_data = cfg_rsp_data;
     if (!quiet && n >= 2 && cfg_rsp_valid === 1'b1 && cfg_rsp_ready === 1'b1) begin
       responses.push_back(cfg_rsp_data);
+      response_cyc.push_back(n);
       if (packet_open) begin
         packet_left--;
         if (packet_left == 0)
@@ -292,6 +295,7 @@ module threadfin_pcs_tb;
       int p;
       reset_mirror();
       p = phases.add(1, 8'hFF, -1);
+      reset_phase = p;
       foreach (lanes[l]) begin
         lanes[l].reset();
         lanes[l].new_phase(p);
@@ -373,8 +377,10 @@ module threadfin_pcs_tb;
         break;
       end
     end
-    while (words.size() < count && responses.size() > 0)
+    while (words.size() < count && responses.size() > 0) begin
       words.push_back(responses.pop_front());
+      void'(response_cyc.pop_front());
+    end
   endtask
 
   function automatic logic [31:0] header(int op, int target, int count, int t, int addr);
@@ -386,6 +392,7 @@ module threadfin_pcs_tb;
     if (responses.size() != 0) begin
       fail($sformatf("cycle %0d: %0d response words arrived without a request", cyc, responses.size()));
       responses.delete();
+      response_cyc.delete();
     end
     cfg_send(words, rsp_len);
     cfg_receive(rsp_len, rsp);
@@ -612,6 +619,18 @@ module threadfin_pcs_tb;
     end
   endfunction
 
+  // Flit-mode data with a SKP after every gap words (a multiple of 4). The lanes in longer send one SKP word
+  // more than the rest and those in shorter one word less, as a retimer does when it adds or removes 8 symbols.
+  function automatic void retimed_skps(int sets, int gap, logic [7:0] longer, logic [7:0] shorter);
+    for (int s = 0; s < sets; s++) begin
+      int words;
+      repeat (gap) push_all(unit(U_DATA));
+      words = $urandom_range(4, 6);
+      foreach (lanes[l])
+        lanes[l].push(unit(U_SKP, words + int'(longer[l]) - int'(shorter[l])));
+    end
+  endfunction
+
   // Ethernet blocks with a marker every spacing blocks
   function automatic void eth_stream(int mode, int periods, int spacing, int ctrl_percent);
     for (int p = 0; p < periods; p++) begin
@@ -824,9 +843,101 @@ module threadfin_pcs_tb;
                      locked, is_aligned));
   endtask
 
+  function automatic int predicted_deskew_errors();
+    int sum;
+    sum = 0;
+    for (int p = reset_phase; p <= phases.last; p++)
+      sum += phases.predictor[p].errors;
+    return sum;
+  endfunction
+
   task automatic expect_deskew_errors(int want, string what);
+    if (predicted_deskew_errors() != want)
+      fail($sformatf("cycle %0d: DESKEW_ERRORS %s: the model counts %0d, the run expects %0d", cyc, what,
+                     predicted_deskew_errors(), want));
     expect_reg(0, 6, want, 32'hFFFF, {"DESKEW_ERRORS ", what});
   endtask
+
+  // STATUS read back to back until every lane has lost lock in the phase. A data word that leaves in cycle d
+  // carries the register as it stood in cycle d - 1, and the spine registers sts_lock once, so bits 7:0 give
+  // the lanes' sts_lock of cycle d - 2. The interface document gives no cycles for top register reads, so
+  // these two delays are taken from the RTL.
+  task automatic poll_locks(string what);
+    int start;
+    int last_fall;
+    int compared;
+    int near;
+    start = cyc;
+    compared = 0;
+    near = 0;
+    forever begin
+      logic [31:0] words[$];
+      logic [31:0] value;
+      int t;
+      int d;
+      last_fall = -1;
+      foreach (lanes[l])
+        if (lanes[l].fall_cyc < 0)
+          last_fall = 1 << 30;
+        else if (lanes[l].fall_cyc > last_fall)
+          last_fall = lanes[l].fall_cyc;
+      if (cyc > last_fall + 12)
+        break;
+      if (cyc - start > 6000) begin
+        fail($sformatf("cycle %0d: %s: not every lane lost lock", cyc, what));
+        break;
+      end
+      t = tag++ % 256;
+      words.push_back(header(2, 0, 1, t, 4));
+      cfg_send(words, 2);
+      while (responses.size() < 2 && cyc - start < 7000)
+        @(posedge clk);
+      if (responses.size() < 2)
+        break;
+      if (responses[0] !== header(4, 0, 1, t, 4))
+        fail($sformatf("cycle %0d: %s: STATUS response header %h", cyc, what, responses[0]));
+      value = responses[1];
+      d = response_cyc[1];
+      responses.delete();
+      response_cyc.delete();
+      foreach (lanes[l]) begin
+        int want;
+        want = lanes[l].lock_seen(d - 2);
+        if (want < 0)
+          continue;
+        compared++;
+        if (lanes[l].lock_step_near(d - 2))
+          near++;
+        if (value[l] !== want[0])
+          fail($sformatf("cycle %0d: %s: STATUS lane %0d locked %b, the model has sts_lock %0d in cycle %0d", d, what,
+                         l, value[l], want, d - 2));
+      end
+    end
+    $display("%s: %0d lane states compared, %0d within a cycle of a lock step", what, compared, near);
+    if (near < 2)
+      fail($sformatf("%s: only %0d reads fell within a cycle of a lock step", what, near));
+  endtask
+
+  // Lane l runs exactly l cycles behind lane 0, with the same bit phase
+  function automatic void staggered_prefix(int mode, int phase_bits);
+    foreach (lanes[l]) begin
+      if (mode == 0) begin
+        lanes[l].set_rate(1, 2, 1 - l % 2, 1);
+        lanes[l].push_junk(64 * (l / 2) + phase_bits);
+      end else begin
+        lanes[l].set_rate(1, 1, 0, 0);
+        lanes[l].push_junk(64 * l + phase_bits);
+      end
+    end
+  endfunction
+
+  function automatic int boundary_relocks();
+    int n;
+    n = 0;
+    foreach (lanes[l])
+      n += lanes[l].boundary_relocks;
+    return n;
+  endfunction
 
   task automatic finish_run();
     stop_streams();
@@ -955,15 +1066,34 @@ module threadfin_pcs_tb;
 
   task automatic run_flit_skp();
     logic [24:0] map;
+    int skew[LANES];
+    int phase_bits[LANES];
+    int late;
+    int early;
     max_cycles = 15000;
     random_seeds();
     map = random_map(1);
     reg_write1(0, 3, 32'(map));
     scoreboard.lane_map = map;
     set_rates(1, 1, 0);
-    random_prefix(40);
+    late = $urandom_range(7);
+    early = (late + 1 + $urandom_range(6)) % LANES;
+    foreach (skew[l]) begin
+      skew[l] = l == late ? 40 : $urandom_range(39);
+      phase_bits[l] = $urandom_range(63);
+    end
+    skew_prefix(skew, phase_bits);
     pcie_training(1, 10, 0);
-    pcie_data(2800, 24);
+    pcie_data(1400, 24);
+
+    // Retimed SKPs: the latest lane falls behind by a word at each of 12 sets and catches up again, then two
+    // lanes move in opposite directions. The rows stay aligned, and the other lanes hold the extra words.
+    retimed_skps(12, 24, 8'(1 << late), 8'h00);
+    pcie_data(200, 24);
+    retimed_skps(12, 24, 8'h00, 8'(1 << late));
+    retimed_skps(6, 8, 8'(1 << late), 8'(1 << early));
+    retimed_skps(6, 8, 8'(1 << early), 8'(1 << late));
+    pcie_data(400, 24);
     wait_aligned(0, 3000, "flit_skp");
     wait_cycles(700);
 
@@ -976,26 +1106,77 @@ module threadfin_pcs_tb;
     if (scoreboard.map_pending)
       fail("rows never followed the new LANE_MAP");
     check_status(8'hFF, 1, "flit_skp");
+    wait_idle(3000);
+    wait_cycles(40);
+    check_status(8'hFF, 1, "flit_skp, retimed SKPs");
+    expect_deskew_errors(0, "after retimed SKPs");
+    $display("flit_skp: lanes %0d and %0d retimed, at most %0d words held while aligned", late, early,
+             phases.predictor[0].most_held);
+    // SKPs pass the lanes at different times, so a held count swings by up to 7 words around its mean.
+    if (phases.predictor[0].most_held < phases.predictor[0].align_skew + 12 - 7)
+      fail($sformatf("flit_skp: at most %0d words held after a skew of %0d", phases.predictor[0].most_held,
+                     phases.predictor[0].align_skew));
     finish_run();
   endtask
 
-  task automatic run_e66();
-    max_cycles = 20000;
+  // 64b/66b link with gaps, then 256b/257b with lane 5 disabled and with every lane
+  task automatic run_ethernet();
+    max_cycles = 25000;
+    link_66b();
+    links_257b();
+    finish_run();
+  endtask
+
+  task automatic link_66b();
+    deskew_predictor predictor;
+    int drift;
+    int other;
+    int lead;
+    int start;
     reg_write1(15, 2, $urandom() & 32'hFF_FFFF);
     reg_write1(15, 3, 260);
     switch_mode(2, 8'hFF);
     set_rates(40, 100, 0);
     random_prefix(30);
-    eth_stream(2, 5, 260, 20);
+    eth_stream(2, 10, 260, 20);
     wait_aligned(switch_phase, 6000, "e66");
     check_relock("e66");
     wait_cycles(1500);
     check_status(8'hFF, 1, "e66");
-    finish_run();
+
+    // One lane drifts ahead by a word every 13 cycles or so until its fill passes the ring, which ends
+    // alignment. Once held back to where it was, the lanes pair again on the next marker.
+    predictor = phases.predictor[switch_phase];
+    drift = $urandom_range(7);
+    other = (drift + 1) % LANES;
+    lead = predictor.count[drift] - predictor.count[other];
+    lanes[drift].set_rate(48, 100, 0, 0);
+    start = cyc;
+    while (predictor.episodes[$].end_cyc < 0 && cyc - start < 3000)
+      @(posedge clk);
+    lanes[drift].set_rate(40, 100, 0, 0);
+    stall(8'(1 << drift), cyc, cyc + 1000);
+    while (predictor.count[drift] - predictor.count[other] > lead && cyc - start < 4000)
+      @(posedge clk);
+    stall(8'(1 << drift), 0, 0);
+    $display("e66: lane %0d drifted, overflow in pin cycle %0d after number %0d, held back until cycle %0d", drift,
+             predictor.episodes[$].end_cyc, predictor.episodes[$].last_row, cyc);
+    while (!(scoreboard.episode_index == 1 && scoreboard.aligned) && cyc - start < 6000)
+      @(posedge clk);
+    if (predictor.episodes.size() != 2 || predictor.episodes[0].end_cyc < 0 || scoreboard.episode_index != 1 ||
+        !scoreboard.aligned)
+      fail($sformatf("cycle %0d: e66 drift: %0d alignments predicted, output in stretch %0d, aligned %0b", cyc,
+                     predictor.episodes.size(), scoreboard.episode_index, scoreboard.aligned));
+    else
+      $display("e66: realigned at number %0d, first row in pin cycle %0d", predictor.episodes[1].number,
+               predictor.episodes[1].first_row_cyc);
+    wait_cycles(200);
+    check_status(8'hFF, 1, "e66 after the drift");
+    $display("e66: %0d deskew errors predicted", predicted_deskew_errors());
+    expect_deskew_errors(predicted_deskew_errors(), "after the drift");
   endtask
 
-  task automatic run_e257();
-    max_cycles = 15000;
+  task automatic links_257b();
     reg_write1(15, 3, 80);
     switch_mode(3, 8'hDF);
     set_rates(83, 100, 0);
@@ -1015,7 +1196,6 @@ module threadfin_pcs_tb;
     check_relock("e257 with every lane");
     wait_cycles(600);
     check_status(8'hFF, 1, "e257 with every lane");
-    finish_run();
   endtask
 
   // Traffic of a protocol from scratch: skewed lanes, lock pattern, then data
@@ -1127,10 +1307,12 @@ module threadfin_pcs_tb;
   endtask
 
   task automatic run_lockloss();
-    max_cycles = 36000;
+    deskew_predictor predictor;
+    max_cycles = 50000;
     random_seeds();
 
-    // 128b/130b: long L0 run, then bad headers below and at LOSS_LIMIT
+    // 128b/130b: long L0 run, then bad headers below and at LOSS_LIMIT. Each loss at the limit in this and the
+    // next three links comes while the lanes are aligned, so it ends alignment and the lanes stay unaligned.
     switch_mode(0, 8'hFF);
     set_rates(1, 2, 1);
     random_prefix(20);
@@ -1151,7 +1333,7 @@ module threadfin_pcs_tb;
     check_status(8'hFF, 1, "lockloss, long 128b/130b L0 run");
     wait_idle(4000);
     wait_cycles(40);
-    expect_reg(0, 4, 0, 32'hFF, "lanes after bad headers");
+    expect_reg(0, 4, 0, 32'h1_FFFF, "lanes after bad headers");
     check_all_registers();
 
     // flit mode: long L0 run, then misplaced SKPs below and at LOSS_LIMIT
@@ -1179,7 +1361,7 @@ module threadfin_pcs_tb;
     check_status(8'hFF, 1, "lockloss, long flit L0 run");
     wait_idle(3000);
     wait_cycles(40);
-    expect_reg(0, 4, 0, 32'hFF, "lanes after misplaced SKPs");
+    expect_reg(0, 4, 0, 32'h1_FFFF, "lanes after misplaced SKPs");
     check_all_registers();
 
     // 256b/257b: missing markers below and at LOSS_LIMIT
@@ -1198,7 +1380,7 @@ module threadfin_pcs_tb;
     wait_aligned(switch_phase, 3000, "lockloss 256b/257b");
     wait_idle(6000);
     wait_cycles(40);
-    expect_reg(0, 4, 0, 32'hFF, "lanes after missing markers");
+    expect_reg(0, 4, 0, 32'h1_FFFF, "lanes after missing markers");
     check_all_registers();
 
     // 64b/66b with LOSS_LIMIT 0, taken as 1
@@ -1215,7 +1397,7 @@ module threadfin_pcs_tb;
     wait_aligned(switch_phase, 4000, "lockloss 64b/66b");
     wait_idle(4000);
     wait_cycles(40);
-    expect_reg(0, 4, 0, 32'hFF, "lanes after one bad header at LOSS_LIMIT 0");
+    expect_reg(0, 4, 0, 32'h1_FFFF, "lanes after one bad header at LOSS_LIMIT 0");
     check_all_registers();
 
     // 256b/257b: no marker after the lock marker, then a relock
@@ -1239,13 +1421,176 @@ module threadfin_pcs_tb;
     wait_cycles(40);
     check_status(8'hFF, 1, "relock after missing markers");
     check_all_registers();
+
+    // Loss cycles in every mode, with the lanes one cycle apart so that STATUS reads straddle their steps.
+    // 128b/130b: a second bad header in a row while aligned. SKP lengths differ by lane in this mode, so the
+    // data has none.
+    reg_write1(15, 4, 2);
+    switch_mode(0, 8'hFF);
+    wait_cycles(GAP);
+    staggered_prefix(0, $urandom_range(63));
+    pcie_training(1, 8, 0);
+    pcie_data(120, 0);
+    push_all(unit(U_BAD, 0, 2'b00));
+    push_all(unit(U_DATA));
+    push_all(unit(U_BAD, 0, 2'b11));
+    push_all(unit(U_BAD, 0, 2'b00));
+    pcie_data(40, 0);
+    wait_aligned(switch_phase, 4000, "loss cycle 128b/130b");
+    poll_locks("loss cycle 128b/130b");
+    wait_idle(3000);
+    wait_cycles(40);
+
+    // Flit mode: a second misplaced SKP in a row, and the EIEOS right after it, whose V comes 3 cycles before
+    // sts_lock falls, the earliest that a lane takes. The lanes lock again on it. The first loss ends
+    // alignment, and the lanes pair again on the SDS of the new training.
+    switch_mode(1, 8'hFF);
+    wait_cycles(GAP);
+    staggered_prefix(1, $urandom_range(1, 62));
+    pcie_training(1, 8, 0);
+    pcie_data(120, 24);
+    push_all(unit(U_DATA));
+    push_all(unit(U_SKP, 3));
+    repeat (4) push_all(unit(U_DATA));
+    push_all(unit(U_SKP, 3));
+    pcie_training(1, 8, 0);
+    pcie_data(40, 0);
+    wait_aligned(switch_phase, 4000, "loss cycle flit");
+    poll_locks("loss cycle flit");
+    wait_idle(3000);
+    wait_cycles(40);
+    if (boundary_relocks() != LANES)
+      fail($sformatf("loss cycle flit: %0d lanes locked again on the first cycle that allows it", boundary_relocks()));
+    predictor = phases.predictor[switch_phase];
+    if (predictor.episodes.size() != 2 || predictor.episodes[0].cause != "lock loss" ||
+        scoreboard.episode_index != 1 || !scoreboard.aligned)
+      fail($sformatf("cycle %0d: loss cycle flit: %0d alignments predicted, output in stretch %0d, aligned %0b", cyc,
+                     predictor.episodes.size(), scoreboard.episode_index, scoreboard.aligned));
+    check_status(8'hFF, 1, "loss cycle flit");
+
+    // 64b/66b before the first mark: a second bad header in a row, then a marker whose V comes 3 cycles
+    // before sts_lock falls
+    reg_write1(15, 3, 260);
+    switch_mode(2, 8'hFF);
+    wait_cycles(GAP);
+    staggered_prefix(2, 2 * $urandom_range(1, 6));
+    push_all(unit(U_AM));
+    repeat (20) push_all(unit(U_DATA));
+    push_all(unit(U_BAD, 0, 2'b00));
+    push_all(unit(U_CTRL));
+    push_all(unit(U_BAD, 0, 2'b11));
+    push_all(unit(U_BAD, 0, 2'b00));
+    eth_stream(2, 3, 260, 20);
+    poll_locks("loss cycle 64b/66b");
+    wait_aligned(switch_phase, 4000, "loss cycle 64b/66b");
+    wait_idle(3000);
+    wait_cycles(40);
+    if (boundary_relocks() != 2 * LANES)
+      fail($sformatf("loss cycle 64b/66b: %0d lanes locked again on the first cycle that allows it",
+                     boundary_relocks() - LANES));
+    check_status(8'hFF, 1, "loss cycle 64b/66b");
+
+    // 256b/257b: no marker where the first one after the lock marker is due, at LOSS_LIMIT 1
+    reg_write1(15, 3, 80);
+    reg_write1(15, 4, 1);
+    switch_mode(3, 8'hFF);
+    wait_cycles(GAP);
+    staggered_prefix(3, $urandom_range(63));
+    push_all(unit(U_AM));
+    repeat (90) push_all(unit(U_DATA));
+    eth_stream(3, 3, 80, 50);
+    poll_locks("loss cycle 256b/257b");
+    wait_aligned(switch_phase, 4000, "loss cycle 256b/257b");
+    wait_idle(3000);
+    wait_cycles(40);
+    check_status(8'hFF, 1, "loss cycle 256b/257b");
+    check_all_registers();
+    expect_deskew_errors(0, "after lock losses");
+    finish_run();
+  endtask
+
+  // Flit mode, lock losses while aligned, each followed by a new training. Even lanes carry the EIEOS at bit 0
+  // and odd lanes at bit 30, so after a relock the even lanes write their first word one word after the odd
+  // lanes. Every lane leads one link, so that its sts_error is the first and ends alignment, and the lanes pair
+  // again on the next SDS.
+  task automatic run_realign();
+    deskew_predictor predictor;
+    int skew[LANES];
+    int phase_bits[LANES];
+    int falls[LANES][$];
+    bit counted;
+    max_cycles = 6000;
+    reg_write1(15, 4, 1);
+    set_rates(1, 1, 0);
+    foreach (skew[l]) begin
+      skew[l] = 2 * l;
+      phase_bits[l] = l % 2 == 0 ? 0 : 30;
+    end
+    skew_prefix(skew, phase_bits);
+    for (int k = 0; k < LANES; k++) begin
+      pcie_training(1, 8, 0);
+      pcie_data(40, 24);
+      push_all(unit(U_DATA));
+      push_all(unit(U_SKP, 3));
+      // Whole words only, to keep each lane's bit offset. The lead is 2 words, because a word at bit 30 completes
+      // a cycle after one at bit 0.
+      foreach (lanes[l])
+        lanes[l].push_junk(128 * (LANES + (l - k + LANES - 1) % LANES - (l - k + LANES) % LANES));
+    end
+    pcie_training(1, 8, 0);
+    pcie_data(200, 24);
+    wait_aligned(0, 3000, "realign");
+    wait_idle(4000);
+    wait_cycles(40);
+
+    // stimulus as intended
+    counted = 1;
+    foreach (lanes[l]) begin
+      foreach (lanes[l].lock_step_cyc[i])
+        if (lanes[l].lock_step_val[i] == 0)
+          falls[l].push_back(lanes[l].lock_step_cyc[i]);
+      if (falls[l].size() != LANES || !lanes[l].locked) begin
+        fail($sformatf("realign: lane %0d lost lock %0d times, locked %0b", l, falls[l].size(), lanes[l].locked));
+        counted = 0;
+      end
+      if (scoreboard.run_first[l] != scoreboard.run_first[1] + int'(l % 2 == 0))
+        fail($sformatf("realign: lane %0d delivered number %0d first after the last relock, lane 1 number %0d", l,
+                       scoreboard.run_first[l], scoreboard.run_first[1]));
+    end
+
+    // each link ends on its lead lane's sts_error, seen with the words of pin cycle fall - 5
+    predictor = phases.predictor[0];
+    if (predictor.episodes.size() != LANES + 1)
+      fail($sformatf("realign: %0d alignments predicted, expected %0d", predictor.episodes.size(), LANES + 1));
+    else if (counted)
+      for (int k = 0; k < LANES; k++) begin
+        episode ep;
+        ep = predictor.episodes[k];
+        if (ep.cause != "lock loss" || ep.end_cyc != falls[k][k] - 5)
+          fail($sformatf("realign: link %0d ends by %s in pin cycle %0d, lane %0d loses lock in cycle %0d", k, ep.cause,
+                         ep.end_cyc, k, falls[k][k]));
+        foreach (falls[l])
+          if (l != k && falls[l][k] <= falls[k][k])
+            fail($sformatf("realign: link %0d, lane %0d loses lock in cycle %0d, not after lane %0d", k, l,
+                           falls[l][k], k));
+        $display("realign: link %0d aligned at number %0d, ended in pin cycle %0d after number %0d", k, ep.number,
+                 ep.end_cyc, ep.last_row);
+      end
+    if (scoreboard.episode_index != LANES || !scoreboard.aligned)
+      fail($sformatf("cycle %0d: realign: output in stretch %0d, aligned %0b", cyc, scoreboard.episode_index,
+                     scoreboard.aligned));
+    check_status(8'hFF, 1, "realign");
+    expect_deskew_errors(0, "after lock losses while aligned");
+    check_all_registers();
     finish_run();
   endtask
 
   task automatic run_skew();
+    deskew_predictor predictor;
     int skew[LANES];
     int phase_bits[LANES];
     int late[$];
+    int early;
     int t0;
     max_cycles = 20000;
     random_seeds();
@@ -1314,11 +1659,47 @@ module threadfin_pcs_tb;
     pcie_data(1500, 0);
     wait_aligned(switch_phase, 3000, "skew, overflow");
     wait_cycles(200);
-    scoreboard.allow_unalign = 1;
     stall(8'hFE, cyc + 2, cyc + 202);
     wait_idle(3000);
     wait_cycles(60);
     expect_deskew_errors(17, "after one lane passed DESKEW_DEPTH");
+
+    // A retimer removes a SKP word on one lane at every set, so the lane runs ahead a word at a time until its
+    // fill passes the ring and the lanes return to pre-alignment. The lane's stream ends first and the others
+    // catch up, and a second training ends with SDS, on which they pair again.
+    switch_mode(1, 8'hFF);
+    wait_cycles(GAP);
+    set_rates(1, 1, 0);
+    early = $urandom_range(7);
+    foreach (skew[l]) begin
+      skew[l] = l == early ? 0 : $urandom_range(1, 10);
+      phase_bits[l] = $urandom_range(63);
+    end
+    skew_prefix(skew, phase_bits);
+    pcie_training(1, 8, 0);
+    pcie_data(200, 24);
+    retimed_skps(120, 8, 8'h00, 8'(1 << early));
+    pcie_data(40, 24);
+    wait_aligned(switch_phase, 3000, "skew, retimer drift");
+    wait_idle(4000);
+    wait_cycles(60);
+    predictor = phases.predictor[switch_phase];
+    if (predictor.episodes.size() != 1 || predictor.episodes[0].end_cyc < 0)
+      fail($sformatf("skew run: lane %0d ran ahead without an overflow", early));
+    else
+      $display("skew: lane %0d ran ahead, overflow in pin cycle %0d after number %0d", early,
+               predictor.episodes[0].end_cyc, predictor.episodes[0].last_row);
+    check_status(8'hFF, 0, "after the retimer drift");
+    expect_deskew_errors(18, "after the retimer drift");
+    pcie_training(1, 8, 0);
+    pcie_data(200, 24);
+    wait_idle(4000);
+    wait_cycles(60);
+    if (predictor.episodes.size() != 2 || scoreboard.episode_index != 1 || !scoreboard.aligned)
+      fail($sformatf("cycle %0d: skew run: %0d alignments predicted after the retimer drift, output in stretch %0d",
+                     cyc, predictor.episodes.size(), scoreboard.episode_index));
+    check_status(8'hFF, 1, "after the second SDS");
+    expect_deskew_errors(18, "after the second SDS");
 
     // EIEOS every 33 blocks in training, skews of 10 and 60 words, flit mode then 128b/130b
     for (int m = 1; m >= 0; m--) begin
@@ -1335,7 +1716,7 @@ module threadfin_pcs_tb;
       wait_aligned(switch_phase, 4000, $sformatf("skews of 10 and 60 words in mode %0d", m));
       wait_idle(3000);
     end
-    expect_deskew_errors(17, "at the end");
+    expect_deskew_errors(18, "at the end");
     finish_run();
   endtask
 
@@ -1729,6 +2110,7 @@ module threadfin_pcs_tb;
     if (responses.size() != 0)
       fail($sformatf("%0d words of a response dropped by reset arrived", responses.size()));
     responses.delete();
+    response_cyc.delete();
     check_all_registers();
     wait_idle(400);
     random_prefix(20);
@@ -1755,8 +2137,7 @@ module threadfin_pcs_tb;
       "workload": run_workload();
       "p130": run_p130();
       "flit_skp": run_flit_skp();
-      "e66": run_e66();
-      "e257": run_e257();
+      "ethernet": run_ethernet();
       "modes": run_modes();
       "lockloss": run_lockloss();
       "skew": run_skew();
@@ -1764,6 +2145,7 @@ module threadfin_pcs_tb;
       "config": run_config();
       "reset": run_reset();
       "lock": run_lock();
+      "realign": run_realign();
       default: begin
         fail($sformatf("unknown test %s", test));
         finish_now();

@@ -1,0 +1,1797 @@
+// Self-checking testbench of the lane-pair partition at its own ports
+package pcs_lane_pair_tb_pkg;
+
+  localparam logic [22:0] SCRAMBLER_TAPS = 23'h210125;
+  localparam logic [63:0] SDS_WORD = 64'h5555_5555_5555_55E1;
+  localparam logic [63:0] SKP_WORD = 64'hAAAA_AAAA_AAAA_AAAA;
+  localparam logic [63:0] EIEOS_130_WORD = 64'hFF00_FF00_FF00_FF00;
+
+  typedef enum int {
+    U_JUNK,
+    U_DATA,
+    U_CTRL,
+    U_BAD,
+    U_EIEOS,
+    U_TS,
+    U_SDS,
+    U_SKP,
+    U_AM,
+    U_AM_BAD,
+    U_AM_DATA,
+    U_NEAR,
+    U_PAD,
+    U_RAW
+  } unit_kind_e;
+
+  // One unit of a lane's stream. A near miss is the lock pattern with bit size inverted, a pad is filler up to
+  // bit phase size of the word, and a raw unit is size bits as given.
+  typedef struct {
+    unit_kind_e kind;
+    int size;
+    logic [1:0] header;
+    logic [255:0] payload;
+  } unit_t;
+
+  function automatic unit_t unit(unit_kind_e kind, int size = 0, logic [1:0] header = 2'b00);
+    unit_t u;
+    u.kind = kind;
+    u.size = size;
+    u.header = header;
+    u.payload = '0;
+    return u;
+  endfunction
+
+  function automatic unit_t raw_unit(logic [255:0] bits, int size);
+    unit_t u;
+    u = unit(U_RAW, size);
+    u.payload = bits;
+    return u;
+  endfunction
+
+  function automatic logic [63:0] random64();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  function automatic logic [63:0] am_word(logic [23:0] code, logic [7:0] bip3, logic [7:0] bip7);
+    return {bip7, ~code[23:16], ~code[15:8], ~code[7:0], bip3, code};
+  endfunction
+
+  // The link partner's transmitter of one lane, and the valid pattern of its PHY
+  class lane_source;
+    int mode;
+    logic [22:0] seed;
+    logic [23:0] am_code;
+    logic [22:0] lfsr;
+    logic [57:0] history;
+
+    unit_t queued[$];
+    logic [1023:0] buffer;
+    int buffered;
+    longint bits_queued;
+    longint bits_driven;
+
+    int rate_num;
+    int rate_den;
+    int credit;
+    bit spaced;
+    bit last_valid;
+    int stall_from;
+    int stall_until;
+
+    function new(logic [22:0] seed);
+      this.seed = seed;
+      mode = 1;
+      am_code = 24'hC1_6821;
+      lfsr = '0;
+      history = {$urandom(), $urandom()};
+      rate_num = 1;
+      rate_den = 1;
+      credit = 0;
+      spaced = 0;
+      last_valid = 0;
+      stall_from = 0;
+      stall_until = 0;
+      bits_driven = 0;
+      cut();
+    endfunction
+
+    // Bits that have not reached the pins are dropped
+    function void cut();
+      queued.delete();
+      buffer = '0;
+      buffered = 0;
+      bits_queued = bits_driven;
+    endfunction
+
+    function void push(unit_t u);
+      queued.push_back(u);
+    endfunction
+
+    function void push_junk(int bits);
+      while (bits > 0) begin
+        push(unit(U_JUNK, bits > 64 ? 64 : bits));
+        bits -= 64;
+      end
+    endfunction
+
+    function bit idle();
+      return queued.size() == 0 && buffered < 64;
+    endfunction
+
+    function void set_rate(int num, int den, int start_credit, bit no_back_to_back);
+      rate_num = num;
+      rate_den = den;
+      credit = start_credit;
+      spaced = no_back_to_back;
+    endfunction
+
+    // The unit's bits and length are passed in and out: kept as class members, their updates made here were
+    // lost under Verilator 5.046.
+    function void put(inout logic [511:0] bits, inout int length, input logic [63:0] v, input int width);
+      logic [511:0] x;
+      x = 512'(v);
+      if (width < 64)
+        x = x & ((512'(1) << width) - 1);
+      bits = bits | (x << length);
+      length += width;
+    endfunction
+
+    function logic [63:0] pcie_scramble(logic [63:0] p);
+      logic [63:0] line;
+      for (int i = 0; i < 64; i++) begin
+        line[i] = p[i] ^ lfsr[22];
+        lfsr = {lfsr[21:0], 1'b0} ^ (lfsr[22] ? SCRAMBLER_TAPS : 23'h0);
+      end
+      return line;
+    endfunction
+
+    function logic [63:0] eth_scramble(logic [63:0] p);
+      logic [63:0] line;
+      for (int i = 0; i < 64; i++) begin
+        line[i] = p[i] ^ history[38] ^ history[57];
+        history = {history[56:0], line[i]};
+      end
+      return line;
+    endfunction
+
+    function void serialize(unit_t u);
+      logic [1:0] header;
+      logic [63:0] line[4];
+      logic [511:0] bits;
+      int length;
+      bits = '0;
+      length = 0;
+      header = 2'b00;
+      foreach (line[k]) line[k] = random64();
+
+      case (u.kind)
+        U_JUNK: put(bits, length, random64(), u.size);
+        U_RAW: begin
+          for (int i = 0; i < u.size; i += 64)
+            put(bits, length, u.payload[i +: 64], u.size - i < 64 ? u.size - i : 64);
+        end
+        U_PAD: begin
+          int n;
+          // Alternate the filler, and in flit mode start it with 0 and end it with 1, so that no lock pattern
+          // can form across it with a near miss beside it.
+          n = int'((64 + u.size - bits_queued % 64) % 64);
+          if (mode == 1 && n < 2)
+            n += 64;
+          for (int i = 0; i < n; i++)
+            put(bits, length, 64'(i > 0 && (n - 1 - i) % 2 == 0), 1);
+        end
+        U_NEAR: begin
+          case (mode)
+            0: begin
+              put(bits, length, 2'b01, 2);
+              put(bits, length, EIEOS_130_WORD, 64);
+              put(bits, length, EIEOS_130_WORD, 64);
+            end
+            1: begin
+              put(bits, length, '0, 64);
+              put(bits, length, '1, 64);
+            end
+            2: begin
+              put(bits, length, 2'b01, 2);
+              put(bits, length, am_word(am_code, $urandom_range(255), $urandom_range(255)), 64);
+            end
+            default: begin
+              put(bits, length, 1'b0, 1);
+              put(bits, length, am_word(am_code, $urandom_range(255), $urandom_range(255)), 64);
+            end
+          endcase
+          bits[u.size] = ~bits[u.size];
+        end
+        default: begin
+          case (mode)
+            0: begin
+              header = 2'b01;
+              case (u.kind)
+                U_EIEOS: begin
+                  line[0] = EIEOS_130_WORD;
+                  line[1] = EIEOS_130_WORD;
+                end
+                U_TS: line[0] = {line[0][63:8], 8'h1E};
+                U_SDS: begin
+                  lfsr = seed;
+                  line[0] = SDS_WORD;
+                  line[1] = {8{8'h55}};
+                end
+                U_DATA: begin
+                  header = 2'b10;
+                  line[0] = pcie_scramble(random64());
+                  line[1] = pcie_scramble(random64());
+                end
+                U_BAD: header = u.header;
+                U_SKP: ;
+                default: $fatal(1, "unit %s has no 128b/130b form", u.kind.name());
+              endcase
+              put(bits, length, header, 2);
+              if (u.kind == U_SKP) begin
+                // header 1 asks for 61h, one bit away from E1h, at the earlier SKP_END positions
+                for (int s = 0; s < u.size - 4; s++)
+                  put(bits, length, u.header[0] && s > 0 && s % 4 == 0 ? 8'h61 : 8'hAA, 8);
+                put(bits, length, 8'hE1, 8);
+                for (int s = 0; s < 3; s++)
+                  put(bits, length, $urandom_range(255), 8);
+              end else begin
+                put(bits, length, line[0], 64);
+                put(bits, length, line[1], 64);
+              end
+            end
+            1: begin
+              case (u.kind)
+                U_EIEOS: begin
+                  put(bits, length, '0, 64);
+                  put(bits, length, '1, 64);
+                end
+                U_TS: put(bits, length, {line[0][63:8], 8'h1E}, 64);
+                U_SDS: begin
+                  lfsr = seed;
+                  put(bits, length, SDS_WORD, 64);
+                end
+                U_DATA: put(bits, length, pcie_scramble(random64()), 64);
+                U_SKP: begin
+                  // header 1 asks for middle words that hold AAh in symbol 0 only
+                  put(bits, length, SKP_WORD, 64);
+                  for (int w = 1; w < u.size - 1; w++)
+                    put(bits, length, u.header[0] ? {line[1][63:8], 8'hAA} : SKP_WORD, 64);
+                  put(bits, length, {line[0][63:8], 8'hE1}, 64);
+                end
+                default: $fatal(1, "unit %s has no flit form", u.kind.name());
+              endcase
+            end
+            2: begin
+              case (u.kind)
+                U_AM: begin
+                  header = 2'b01;
+                  line[0] = am_word(am_code, $urandom_range(255), $urandom_range(255));
+                end
+                U_AM_BAD: begin
+                  header = 2'b01;
+                  line[0] = eth_scramble(am_word(am_code ^ 24'h000010, $urandom_range(255), $urandom_range(255)));
+                end
+                U_AM_DATA: begin
+                  header = 2'b10;
+                  line[0] = am_word(am_code, $urandom_range(255), $urandom_range(255));
+                end
+                U_DATA: begin
+                  header = 2'b10;
+                  line[0] = eth_scramble(random64());
+                end
+                U_CTRL: begin
+                  header = 2'b01;
+                  line[0] = eth_scramble({random64() >> 8, 8'h1E});
+                end
+                U_BAD: begin
+                  header = u.header;
+                  line[0] = eth_scramble(random64());
+                end
+                default: $fatal(1, "unit %s has no 64b/66b form", u.kind.name());
+              endcase
+              put(bits, length, header, 2);
+              put(bits, length, line[0], 64);
+            end
+            default: begin
+              case (u.kind)
+                U_AM: line[0] = am_word(am_code, $urandom_range(255), $urandom_range(255));
+                U_AM_BAD: line[0] = am_word(am_code ^ 24'h000010, $urandom_range(255), $urandom_range(255));
+                U_AM_DATA: begin
+                  header = 2'b01;
+                  line[0] = am_word(am_code, $urandom_range(255), $urandom_range(255));
+                end
+                U_DATA: header = 2'b01;
+                U_CTRL: line[0] = {line[0][63:8], 8'h1E};
+                default: $fatal(1, "unit %s has no 256b/257b form", u.kind.name());
+              endcase
+              put(bits, length, header, 1);
+              for (int k = 0; k < 4; k++)
+                put(bits, length, line[k], 64);
+            end
+          endcase
+        end
+      endcase
+
+      append(bits, length);
+    endfunction
+
+    function void append(logic [511:0] bits, int length);
+      buffer = buffer | (1024'(bits) << buffered);
+      buffered = buffered + length;
+      bits_queued = bits_queued + length;
+    endfunction
+
+    // Word for pin cycle c, or no valid
+    function bit drive(int c, output logic [63:0] word);
+      word = random64();
+      while (buffered < 64 && queued.size() > 0)
+        serialize(queued.pop_front());
+      if (buffered < 64 || (c >= stall_from && c < stall_until)) begin
+        last_valid = 0;
+        return 0;
+      end
+      if (credit < rate_den)
+        credit += rate_num;
+      if (credit < rate_den || (spaced && last_valid)) begin
+        last_valid = 0;
+        return 0;
+      end
+      credit -= rate_den;
+      last_valid = 1;
+      word = buffer[63:0];
+      buffer = buffer >> 64;
+      buffered -= 64;
+      bits_driven += 64;
+      return 1;
+    endfunction
+  endclass
+
+endpackage
+
+module pcs_lane_pair_tb;
+  import pcs_lane_pair_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int DESKEW_DEPTH = 72;
+
+  logic clk = 1'b1;
+  logic rst_n = 1'b0;
+  logic [127:0] phy_data = '0;
+  logic [1:0] phy_valid = '0;
+  logic [1:0] ctl_mode = 2'd1;
+  logic [1:0] ctl_enable = 2'b11;
+  logic ctl_stop = 1'b0;
+  logic ctl_flush = 1'b0;
+  logic [1:0] ctl_read = '0;
+  logic reg_valid = 1'b0;
+  logic reg_write = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [23:0] reg_wdata = '0;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_in = '0;
+
+  logic [127:0] rd_data;
+  logic [9:0] rd_side;
+  logic [1:0] sts_ready;
+  logic [1:0] sts_mark;
+  logic [1:0] sts_lock;
+  logic [1:0] sts_error;
+  logic reg_rvalid;
+  logic [23:0] reg_rdata;
+  logic [3:0] scan_out;
+
+  pcs_lane_pair dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .phy_data(phy_data),
+    .phy_valid(phy_valid),
+    .rd_data(rd_data),
+    .rd_side(rd_side),
+    .sts_ready(sts_ready),
+    .sts_mark(sts_mark),
+    .sts_lock(sts_lock),
+    .sts_error(sts_error),
+    .ctl_mode(ctl_mode),
+    .ctl_enable(ctl_enable),
+    .ctl_stop(ctl_stop),
+    .ctl_flush(ctl_flush),
+    .ctl_read(ctl_read),
+    .reg_valid(reg_valid),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rvalid(reg_rvalid),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  logic [127:0] exp_rd_data;
+  logic [9:0] exp_rd_side;
+  logic [1:0] exp_sts_ready;
+  logic [1:0] exp_sts_mark;
+  logic [1:0] exp_sts_lock;
+  logic [1:0] exp_sts_error;
+  logic exp_reg_rvalid;
+  logic [23:0] exp_reg_rdata;
+  logic [1:0] exp_rd_known;
+
+  pcs_lane_pair_model #(.DESKEW_DEPTH(DESKEW_DEPTH)) model (
+    .clk(clk),
+    .rst_n(rst_n),
+    .phy_data(phy_data),
+    .phy_valid(phy_valid),
+    .ctl_mode(ctl_mode),
+    .ctl_enable(ctl_enable),
+    .ctl_stop(ctl_stop),
+    .ctl_flush(ctl_flush),
+    .ctl_read(ctl_read),
+    .reg_valid(reg_valid),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .rd_data(exp_rd_data),
+    .rd_side(exp_rd_side),
+    .sts_ready(exp_sts_ready),
+    .sts_mark(exp_sts_mark),
+    .sts_lock(exp_sts_lock),
+    .sts_error(exp_sts_error),
+    .reg_rvalid(exp_reg_rvalid),
+    .reg_rdata(exp_reg_rdata),
+    .rd_known(exp_rd_known)
+  );
+
+  real period_ns = 1.0;
+
+  // The clock starts high, so the inputs of cycle n are driven at the falling edge before the edge that ends it.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // run state
+  string test = "workload";
+  int cyc = 0;
+  int max_cycles = 20000;
+  int errors = 0;
+  int max_print = 30;
+  lane_source src[2];
+
+  // rst_n is low in cycles reset_from to reset_until - 1. The first reset is long enough to arm the RTL's
+  // assertions, which wait for 32 cycles of it.
+  int reset_from = 0;
+  int reset_until = 40;
+  localparam int SHORT_RESET = 6;
+
+  // pin plans, applied at the falling edge of each cycle
+  logic [1:0] mode_level = 2'd1;
+  logic [1:0] enable_level = 2'b11;
+  bit stop_level = 1'b0;
+  bit flush_level = 1'b0;
+
+  // read port: 0 no reads, 1 every word as soon as it is written, 2 at random while the ring is under half full
+  int read_policy[2] = '{0, 0};
+  int unread[2] = '{0, 0};
+  bit read_once[2] = '{0, 0};
+  int reads[2] = '{0, 0};
+
+  // register bus
+  typedef struct {
+    bit valid;
+    bit write;
+    logic [7:0] addr;
+    logic [23:0] data;
+  } access_t;
+  access_t bus[$];
+
+  // lock patterns seen by the model, and a flush timed from one
+  int last_pattern[2] = '{-1, -1};
+  int flush_after_pattern[2] = '{0, 0};
+  int flush_at = -1;
+
+  // lane disables timed by the model's flit count
+  int disable_at_count[2] = '{-1, -1};
+  int disabled_at[2] = '{-1, -1};
+
+  // outputs corrupted on purpose in the workload run, which the comparison must catch
+  localparam string BAD_OUTPUTS = "tests/cases/pcs_lane_pair/bad_outputs.hex";
+  logic [31:0] bad_outputs[64];
+  int bad_listed = 0;
+  int bad_caught = 0;
+
+  // workload window
+  int window_from = -1;
+  int window_to = -1;
+  int window_reads = 0;
+
+  function automatic void error(string msg);
+    errors++;
+    if (errors <= max_print)
+      $display("BENCH ERROR: %s", msg);
+    else if (errors == max_print + 1)
+      $display("BENCH ERROR: further errors are counted but not printed");
+  endfunction
+
+  function automatic void finish_now();
+    if (model.model_errors > 0)
+      error($sformatf("the model reported %0d faults of its own", model.model_errors));
+    $display("run %s: %0d cycles, words written %0d and %0d, reads %0d and %0d, locks %0d and %0d, losses %0d and %0d",
+             test, cyc, model.written_count[0], model.written_count[1], reads[0], reads[1], model.lock_count[0],
+             model.lock_count[1], model.loss_count[0], model.loss_count[1]);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endfunction
+
+  function automatic void compare(string name, logic [127:0] got, logic [127:0] want);
+    if (got !== want)
+      error($sformatf("cycle %0d: %s expected %0h, got %0h", cyc, name, want, got));
+  endfunction
+
+  // A copy of an output with one bit inverted, which must differ from the model
+  function automatic void check_bad_copy(int output_id, int bit_index);
+    logic [127:0] got;
+    logic [127:0] want;
+    case (output_id)
+      0: begin
+        got = rd_data;
+        want = exp_rd_data;
+      end
+      1: begin
+        got = 128'(rd_side);
+        want = 128'(exp_rd_side);
+      end
+      2: begin
+        got = 128'(sts_ready);
+        want = 128'(exp_sts_ready);
+      end
+      3: begin
+        got = 128'(sts_mark);
+        want = 128'(exp_sts_mark);
+      end
+      4: begin
+        got = 128'(sts_lock);
+        want = 128'(exp_sts_lock);
+      end
+      5: begin
+        got = 128'(sts_error);
+        want = 128'(exp_sts_error);
+      end
+      6: begin
+        got = 128'(reg_rvalid);
+        want = 128'(exp_reg_rvalid);
+      end
+      default: begin
+        got = 128'(reg_rdata);
+        want = 128'(exp_reg_rdata);
+      end
+    endcase
+    got[bit_index] = ~got[bit_index];
+    if (got !== want)
+      bad_caught++;
+    else
+      error($sformatf("cycle %0d: output %0d with bit %0d inverted passed the comparison", cyc, output_id, bit_index));
+  endfunction
+
+  // Every output in every cycle from the first reset on
+  function automatic void check();
+    if (cyc < 2)
+      return;
+    if (test == "workload")
+      for (int i = 0; i < bad_listed; i++)
+        if (int'(bad_outputs[i][31:16]) == cyc)
+          check_bad_copy(int'(bad_outputs[i][15:8]), int'(bad_outputs[i][7:0]));
+    for (int l = 0; l < 2; l++) begin
+      if (!exp_rd_known[l])
+        error($sformatf("cycle %0d: lane %0d read a slot that was never written", cyc, l));
+      else
+        compare($sformatf("rd_data[lane %0d]", l), rd_data[64 * l +: 64], exp_rd_data[64 * l +: 64]);
+    end
+    compare("rd_side", rd_side, exp_rd_side);
+    compare("sts_ready", sts_ready, exp_sts_ready);
+    compare("sts_mark", sts_mark, exp_sts_mark);
+    compare("sts_lock", sts_lock, exp_sts_lock);
+    compare("sts_error", sts_error, exp_sts_error);
+    compare("reg_rvalid", reg_rvalid, exp_reg_rvalid);
+    compare("reg_rdata", reg_rdata, exp_reg_rdata);
+    if (errors >= 200) begin
+      $display("BENCH ERROR: run stopped after %0d errors", errors);
+      finish_now();
+    end
+  endfunction
+
+  function automatic void drive();
+    logic [127:0] d;
+    logic [1:0] v;
+    bit cleared;
+
+    rst_n <= !(cyc >= reset_from && cyc < reset_until);
+    foreach (src[l]) begin
+      logic [63:0] w;
+      v[l] = src[l].drive(cyc, w);
+      d[64 * l +: 64] = w;
+    end
+    phy_data <= d;
+    phy_valid <= v;
+    ctl_mode <= mode_level;
+    ctl_enable <= enable_level;
+    ctl_stop <= stop_level;
+    ctl_flush <= flush_level || cyc == flush_at;
+
+    // The ring is emptied at the end of the cycle after a flush or a reset, with the word written then.
+    cleared = ctl_flush === 1'b1 || rst_n === 1'b0;
+    foreach (unread[l]) begin
+      bit take;
+      if (cleared)
+        unread[l] = 0;
+      else
+        unread[l] += exp_sts_ready[l];
+      take = read_once[l];
+      read_once[l] = 0;
+      if (read_policy[l] == 1)
+        take |= unread[l] > 0;
+      else if (read_policy[l] == 2)
+        take |= unread[l] > 0 && (unread[l] > DESKEW_DEPTH / 2 || $urandom_range(1) == 1);
+      if (take) begin
+        unread[l]--;
+        reads[l]++;
+        if (cyc >= window_from && cyc < window_to)
+          window_reads++;
+      end
+      ctl_read[l] <= take;
+    end
+
+    if (bus.size() > 0) begin
+      access_t a;
+      a = bus.pop_front();
+      reg_valid <= a.valid;
+      reg_write <= a.write;
+      reg_addr <= a.addr;
+      reg_wdata <= a.data;
+    end else begin
+      // Idle cycles carry random addresses, so reg_rdata shows every register in turn.
+      reg_valid <= 1'b0;
+      reg_write <= 1'($urandom_range(1));
+      reg_addr <= $urandom_range(3) == 0 ? 8'($urandom()) : 8'($urandom_range(9));
+      reg_wdata <= 24'($urandom());
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    check();
+    // A lane is disabled when the model's flit count says which of the words still in flight starts a flit.
+    // At full rate the last word before the disable gets flit count (count + 3) mod 4.
+    for (int l = 0; l < 2; l++)
+      if (disable_at_count[l] >= 0 && model.run_on[l] && model.sds_seen[l] &&
+          model.flit_count[l] == disable_at_count[l]) begin
+        enable_level[l] = 1'b0;
+        disable_at_count[l] = -1;
+        disabled_at[l] = cyc;
+      end
+    // the model has judged the words of cycle cyc - 1
+    for (int l = 0; l < 2; l++)
+      if (model.found[l][(cyc + 3) % 4] && model.found_cycle[l][(cyc + 3) % 4] == cyc - 1) begin
+        last_pattern[l] = cyc - 1;
+        if (flush_after_pattern[l] > 0) begin
+          flush_at = cyc - 1 + flush_after_pattern[l];
+          flush_after_pattern[l] = 0;
+        end
+      end
+    if (cyc > max_cycles) begin
+      error($sformatf("watchdog: run passed %0d cycles", max_cycles));
+      finish_now();
+    end
+    if ($test$plusargs("trace_controls") && (ctl_stop !== stop_level || ctl_enable !== enable_level ||
+                                              ctl_flush !== flush_level || ctl_mode !== mode_level))
+      $display("TB %0d: ctl_stop %b ctl_enable %b ctl_flush %b ctl_mode %0d", cyc, stop_level, enable_level,
+               flush_level, mode_level);
+    drive();
+    cyc++;
+  end
+
+  // timing helpers, from the rising edge: cyc is then the next cycle to be driven
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_until(int c);
+    while (cyc < c)
+      @(posedge clk);
+  endtask
+
+  // register bus
+
+  function automatic void bus_read(logic [7:0] addr);
+    access_t a;
+    a.valid = 1;
+    a.write = 0;
+    a.addr = addr;
+    a.data = 24'($urandom());
+    bus.push_back(a);
+  endfunction
+
+  function automatic void bus_write(logic [7:0] addr, logic [23:0] data);
+    access_t a;
+    a.valid = 1;
+    a.write = 1;
+    a.addr = addr;
+    a.data = data;
+    bus.push_back(a);
+  endfunction
+
+  function automatic void bus_idle(logic [7:0] addr, bit write = 0);
+    access_t a;
+    a.valid = 0;
+    a.write = write;
+    a.addr = addr;
+    a.data = 24'($urandom());
+    bus.push_back(a);
+  endfunction
+
+  task automatic bus_drain();
+    while (bus.size() > 0)
+      @(posedge clk);
+    cycles(3);
+  endtask
+
+  // Register writes that the lanes use, made while no word is in flight
+  task automatic set_seed(int l, logic [22:0] value);
+    bus_write(8'(l), 24'(value));
+    src[l].seed = value;
+    bus_drain();
+  endtask
+
+  task automatic random_seeds();
+    for (int l = 0; l < 2; l++)
+      set_seed(l, 23'($urandom()));
+  endtask
+
+  task automatic set_am_code(logic [23:0] value);
+    bus_write(8'h02, value);
+    foreach (src[l])
+      src[l].am_code = value;
+    bus_drain();
+  endtask
+
+  task automatic set_reg(logic [7:0] addr, logic [23:0] value);
+    bus_write(addr, value);
+    bus_drain();
+  endtask
+
+  // lane streams
+
+  function automatic void push_all(unit_t u);
+    foreach (src[l])
+      src[l].push(u);
+  endfunction
+
+  function automatic void set_rates(int num, int den, bit spaced);
+    foreach (src[l])
+      src[l].set_rate(num, den, $urandom_range(den - 1), spaced);
+  endfunction
+
+  function automatic void set_modes(int mode);
+    foreach (src[l])
+      src[l].mode = mode;
+  endfunction
+
+  function automatic void random_prefix(int max_words);
+    foreach (src[l])
+      src[l].push_junk(64 * $urandom_range(max_words) + $urandom_range(1, 63));
+  endfunction
+
+  function automatic int skp_symbols();
+    return 4 * $urandom_range(2, 6);
+  endfunction
+
+  // PCIe training: EIEOS, TS sets and SDS
+  function automatic void pcie_training(int ts_sets);
+    push_all(unit(U_EIEOS));
+    repeat (ts_sets) push_all(unit(U_TS));
+    push_all(unit(U_SDS));
+  endfunction
+
+  // PCIe data with a SKP set every few blocks; flit-mode SKP sets start on flit boundaries
+  function automatic void pcie_data(int blocks, int skp_gap);
+    int mode;
+    int since;
+    int gap;
+    mode = src[0].mode;
+    since = 0;
+    gap = $urandom_range(skp_gap / 2, skp_gap);
+    for (int b = 0; b < blocks; b++) begin
+      push_all(unit(U_DATA));
+      since++;
+      if (skp_gap == 0 || since < gap || (mode == 1 && since % 4 != 0))
+        continue;
+      foreach (src[l])
+        src[l].push(unit(U_SKP, mode == 0 ? skp_symbols() : $urandom_range(3, 7), 2'($urandom_range(1))));
+      since = 0;
+      gap = $urandom_range(skp_gap / 2, skp_gap);
+    end
+  endfunction
+
+  // Ethernet blocks with a marker every spacing blocks
+  function automatic void eth_stream(int periods, int spacing, int ctrl_percent);
+    for (int p = 0; p < periods; p++) begin
+      push_all(unit(U_AM));
+      for (int b = 1; b < spacing; b++)
+        push_all(unit($urandom_range(99) < ctrl_percent ? U_CTRL : U_DATA));
+    end
+  endfunction
+
+  function automatic bit streams_idle();
+    return src[0].idle() && src[1].idle();
+  endfunction
+
+  task automatic wait_idle(int timeout);
+    int start;
+    start = cyc;
+    while (!streams_idle()) begin
+      @(posedge clk);
+      if (cyc - start > timeout) begin
+        error($sformatf("cycle %0d: lane streams still running after %0d cycles", cyc, timeout));
+        break;
+      end
+    end
+    cycles(12);
+  endtask
+
+  task automatic wait_lock(logic [1:0] lanes, int timeout, string what);
+    int start;
+    start = cyc;
+    while ((exp_sts_lock & lanes) != lanes) begin
+      @(posedge clk);
+      if (cyc - start > timeout) begin
+        error($sformatf("cycle %0d: %s: lanes %b not locked after %0d cycles", cyc, what, lanes, timeout));
+        break;
+      end
+    end
+  endtask
+
+  // The run must have produced what it was written for
+  function automatic void expect_at_least(string what, int value, int least);
+    if (value < least)
+      error($sformatf("%s: %0d, expected at least %0d", what, value, least));
+  endfunction
+
+
+  // Data path mode, set by a one-cycle flush while the lanes are quiet
+  task automatic set_path_mode(int mode);
+    foreach (src[l])
+      src[l].cut();
+    mode_level = 2'(mode);
+    set_modes(mode);
+    cycles(3);
+    flush_level = 1;
+    cycles(1);
+    flush_level = 0;
+    cycles(4);
+  endtask
+
+  // The next unit starts at bit phase b of a word
+  function automatic void phase_to(int l, int b);
+    src[l].push(unit(U_PAD, b));
+  endfunction
+
+  // A lock pattern at each of the 64 bit phases on both lanes, each followed by the blocks that the lane must
+  // write and then by the fault that costs lock at LOSS_LIMIT 1
+  function automatic void lock_sweep(int mode);
+    for (int i = 0; i < 64; i++)
+      foreach (src[l]) begin
+        src[l].push_junk(256);
+        phase_to(l, (i + 29 * l) % 64);
+        case (mode)
+          0: begin
+            src[l].push(unit(U_EIEOS));
+            if (i % 2)
+              src[l].push(unit(U_SKP, 8 + 4 * (i % 5), 2'(i % 3 == 0)));
+            repeat (2) src[l].push(unit(U_TS));
+            src[l].push(unit(U_BAD, 0, i % 2 ? 2'b11 : 2'b00));
+          end
+          1: begin
+            src[l].push(unit(U_EIEOS));
+            repeat (3) src[l].push(unit(U_TS));
+            src[l].push(unit(U_SDS));
+            repeat (1 + i % 3) src[l].push(unit(U_DATA));
+            src[l].push(unit(U_SKP, 3 + i % 5));
+          end
+          2: begin
+            src[l].push(unit(U_AM));
+            repeat (3) src[l].push(unit(U_DATA));
+            src[l].push(unit(U_BAD, 0, i % 2 ? 2'b11 : 2'b00));
+          end
+          default: begin
+            src[l].push(unit(U_AM));
+            repeat (2) src[l].push(unit(i % 2 ? U_CTRL : U_DATA));
+          end
+        endcase
+      end
+    foreach (src[l])
+      src[l].push_junk(256);
+  endfunction
+
+  // 128b/130b SKP sets of every length. A SKP set and two data blocks move the bit phase by 6 or 38, so 32 of
+  // them reach every phase of one parity.
+  function automatic void skp_sweep();
+    for (int length = 8; length <= 24; length += 4)
+      for (int k = 0; k < 32; k++) begin
+        push_all(unit(U_SKP, length, 2'(k % 2)));
+        repeat (2) push_all(unit(U_DATA));
+      end
+  endfunction
+
+
+  task automatic flush_pulse(int length);
+    flush_level = 1;
+    cycles(length);
+    flush_level = 0;
+  endtask
+
+  // Cycle of V of the next lock pattern that the model sees on lane l
+  task automatic wait_pattern(int l, int timeout, output int v);
+    int start;
+    start = cyc;
+    while (last_pattern[l] < start) begin
+      @(posedge clk);
+      if (cyc - start > timeout) begin
+        error($sformatf("cycle %0d: no lock pattern on lane %0d within %0d cycles", cyc, l, timeout));
+        break;
+      end
+    end
+    v = last_pattern[l];
+  endtask
+
+  // A new link from scratch on both lanes, after some junk
+  function automatic void new_link(int mode, int blocks, int skp_gap = -1);
+    foreach (src[l]) begin
+      src[l].cut();
+      src[l].mode = mode;
+      src[l].push_junk(64 * (4 + $urandom_range(3)) + $urandom_range(1, 63));
+    end
+    // Data ahead of SDS is written as received.
+    case (mode)
+      0, 1: begin
+        push_all(unit(U_EIEOS));
+        repeat (3) push_all(unit(U_TS));
+        repeat (mode == 0 ? 16 : 48) push_all(unit(U_DATA));
+        push_all(unit(U_SDS));
+        pcie_data(blocks, skp_gap >= 0 ? skp_gap : mode == 0 ? 12 : 40);
+      end
+      2: eth_stream(blocks / 40 + 1, 40, 20);
+      default: eth_stream(blocks / 12 + 1, 12, 30);
+    endcase
+  endfunction
+
+  function automatic void rates_for(int mode);
+    case (mode)
+      0: set_rates(1, 2, 1);
+      1: set_rates(1, 1, 0);
+      2: set_rates(40, 100, 0);
+      default: set_rates(83, 100, 0);
+    endcase
+  endfunction
+
+  // Pattern bit that a near miss inverts in a field (a symbol, a code byte or a header bit). Over the offsets
+  // this reaches every bit of every field.
+  function automatic int near_bit(int mode, int field, int offset);
+    int w;
+    int code_byte;
+    w = 4 * ((offset >> 5) & 1) + (((offset >> 3) + field) & 3);
+    code_byte = mode == 2 ? field - 2 : field - 1;
+    if (code_byte >= 3)
+      code_byte++;
+    case (mode)
+      0: return field >= 16 ? field - 16 : 2 + 8 * field + w;
+      1: return 8 * field + w;
+      2: return field < 2 ? field : 2 + 8 * code_byte + w;
+      default: return field == 0 ? 0 : 1 + 8 * code_byte + w;
+    endcase
+  endfunction
+
+  // Every field of the lock pattern with one bit wrong, at every offset of the search window
+  function automatic void near_misses(int mode);
+    int fields;
+    fields = mode == 0 ? 18 : mode == 1 ? 16 : mode == 2 ? 8 : 7;
+    for (int field = 0; field < fields; field++)
+      for (int k = 0; k < 64; k++)
+        foreach (src[l]) begin
+          int offset;
+          offset = (2 * k + k / 32 + 8 * l) % 64;
+          phase_to(l, (offset + 63) % 64);
+          src[l].push(unit(U_NEAR, near_bit(mode, field, offset)));
+        end
+    foreach (src[l])
+      src[l].push_junk(64);
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    max_cycles = 14000;
+    foreach (bad_outputs[i])
+      bad_outputs[i] = '0;
+    $readmemh(BAD_OUTPUTS, bad_outputs);
+    while (bad_listed < $size(bad_outputs) && bad_outputs[bad_listed] != 0)
+      bad_listed++;
+    if (bad_listed < 10)
+      error($sformatf("%s gave %0d corrupted outputs", BAD_OUTPUTS, bad_listed));
+    random_seeds();
+    read_policy = '{1, 1};
+    set_modes(1);
+    set_rates(1, 1, 0);
+    random_prefix(6);
+    pcie_training(6);
+    pcie_data(10000, 400);
+    wait_lock(2'b11, 400, "workload");
+    window_from = cyc + 200;
+    window_to = window_from + 8192;
+    wait_until(window_to + 4);
+    $display("FIGURE read_bits_per_cycle %0.1f", 64.0 * window_reads / (window_to - window_from));
+    foreach (src[l])
+      src[l].cut();
+    cycles(40);
+    expect_at_least("lane 0 words", model.written_count[0], 8000);
+    expect_at_least("lane 1 words", model.written_count[1], 8000);
+    if (bad_caught != bad_listed)
+      error($sformatf("the comparison caught %0d of the %0d corrupted outputs of %s", bad_caught, bad_listed,
+                      BAD_OUTPUTS));
+    $display("corrupted outputs caught: %0d of %0d", bad_caught, bad_listed);
+  endtask
+
+  task automatic run_registers();
+    max_cycles = 8000;
+
+    // reset values, every address
+    for (int a = 0; a < 256; a++)
+      bus_read(8'(a));
+
+    // every address written and read back in the next cycle, then all read again
+    for (int a = 0; a < 256; a++) begin
+      bus_write(8'(a), 24'($urandom()));
+      bus_read(8'(a));
+    end
+    for (int a = 0; a < 256; a++)
+      bus_read(8'(a));
+
+    // each bit of every register both ways
+    for (int a = 0; a < 12; a++) begin
+      bus_write(8'(a), 24'hFF_FFFF);
+      bus_read(8'(a));
+      bus_write(8'(a), 24'h00_0000);
+      bus_read(8'(a));
+      bus_write(8'(a), 24'hAA_AAAA);
+      bus_write(8'(a), 24'h55_5555);
+      bus_read(8'(a));
+    end
+
+    // an address with reg_valid low, with reg_write high, is no access
+    for (int a = 0; a < 10; a++) begin
+      bus_idle(8'(a), 1);
+      bus_read(8'(a));
+    end
+
+    // accesses in consecutive cycles, as in the interface document
+    bus_read(8'h00);
+    bus_write(8'h00, 24'h12_3456);
+    bus_read(8'h00);
+    bus_read(8'h0A);
+    bus_idle(8'h02);
+    bus_idle(8'h07);
+
+    // random traffic over the registers and their neighbours
+    for (int i = 0; i < 1500; i++) begin
+      int r;
+      logic [7:0] addr;
+      r = $urandom_range(9);
+      addr = $urandom_range(3) == 0 ? 8'($urandom()) : 8'($urandom_range(11));
+      if (r < 4)
+        bus_read(addr);
+      else if (r < 7)
+        bus_write(addr, 24'($urandom()));
+      else
+        bus_idle(addr, 1'($urandom_range(1)));
+    end
+    bus_drain();
+    cycles(10);
+  endtask
+
+
+  task automatic run_p130();
+    max_cycles = 40000;
+    random_seeds();
+    set_reg(8'h04, 24'd1);
+    set_path_mode(0);
+    read_policy = '{1, 2};
+    set_rates(1, 2, 1);
+    lock_sweep(0);
+    wait_idle(20000);
+    expect_at_least("lane 0 locks in the sweep", model.lock_count[0], 64);
+    expect_at_least("lane 1 losses in the sweep", model.loss_count[1], 64);
+
+    // two links, one at each parity of bit phase, with every SKP length and bad headers below LOSS_LIMIT 4
+    set_reg(8'h04, 24'd4);
+    for (int parity = 0; parity < 2; parity++) begin
+      // the second link has gaps of one or two cycles
+      if (parity == 1)
+        set_rates(2, 5, 1);
+      foreach (src[l]) begin
+        src[l].push_junk(64 * $urandom_range(3) + 5);
+        phase_to(l, 2 * $urandom_range(31) + (parity + l) % 2);
+      end
+      push_all(unit(U_EIEOS));
+      repeat (3) push_all(unit(U_TS));
+      foreach (src[l])
+        src[l].push(unit(U_SKP, skp_symbols()));
+      push_all(unit(U_TS));
+      push_all(unit(U_SDS));
+      pcie_data(6, 0);
+      skp_sweep();
+      for (int length = 8; length <= 24; length += 4) begin
+        push_all(unit(U_SKP, length));
+        push_all(unit(U_SKP, 32 - length));
+        push_all(unit(U_DATA));
+      end
+      pcie_data(40, 6);
+      for (int k = 0; k < 3; k++) begin
+        repeat (k + 1) push_all(unit(U_BAD, 0, k % 2 ? 2'b11 : 2'b00));
+        pcie_data(3, 0);
+      end
+      push_all(unit(U_EIEOS));
+      pcie_data(200, 10);
+      wait_lock(2'b11, 4000, "p130 link");
+      cycles(600);
+      set_rates(1, 8, 1);
+      cycles(1600);
+      set_rates(1, 2, 1);
+      wait_idle(8000);
+      // four bad headers cost the lock
+      repeat (4) push_all(unit(U_BAD, 0, 2'b00));
+      pcie_data(4, 0);
+      wait_idle(200);
+    end
+    // patterns seen during a stop at 32 distances after a SKP set, each taken as a pending lock and then
+    // converted when ctl_stop falls
+    for (int k = 0; k < 32; k++) begin
+      stop_level = 1;
+      push_all(unit(U_SKP, 8 + 4 * (k % 5), 2'(k % 2)));
+      foreach (src[l])
+        src[l].push_junk(2 * k + 1 + 40 * l);
+      push_all(unit(U_EIEOS));
+      repeat (2) push_all(unit(U_TS));
+      pcie_data(12, 0);
+      cycles(30);
+      stop_level = 0;
+      wait_idle(400);
+    end
+    // a pending lock follows SKP sets through a flush at each distance from them
+    for (int k = 0; k < 16; k++) begin
+      int v;
+      stop_level = 1;
+      push_all(unit(U_EIEOS));
+      push_all(unit(U_TS));
+      for (int j = 0; j < 4; j++) begin
+        push_all(unit(U_SKP, 8 + 4 * ((j + k) % 5), 2'(j % 2)));
+        push_all(unit(U_TS));
+      end
+      pcie_data(12, 0);
+      wait_pattern(0, 200, v);
+      cycles(4 + k);
+      flush_pulse(1);
+      cycles(24);
+      stop_level = 0;
+      wait_idle(400);
+    end
+    expect_at_least("lane 1 locks", model.lock_count[1], 114);
+    expect_at_least("lane 0 conversions", model.conversion_count[0], 48);
+    expect_at_least("lane 0 losses", model.loss_count[0], 66);
+    expect_at_least("lane 0 marks", model.mark_count[0], 2);
+  endtask
+
+  task automatic run_flit();
+    max_cycles = 30000;
+    random_seeds();
+    set_reg(8'h04, 24'd1);
+    read_policy = '{2, 1};
+    set_rates(1, 1, 0);
+    lock_sweep(1);
+    wait_idle(20000);
+    set_rates(6, 10, 0);
+    lock_sweep(1);
+    wait_idle(20000);
+    expect_at_least("lane 1 locks in the sweep", model.lock_count[1], 128);
+    expect_at_least("lane 0 losses in the sweep", model.loss_count[0], 64);
+
+    // a link with gaps: SKP sets on and off flit boundaries below LOSS_LIMIT 3, a second SDS, an EIEOS
+    set_reg(8'h04, 24'd3);
+    set_rates(7, 10, 0);
+    random_prefix(4);
+    pcie_training(4);
+    pcie_data(200, 24);
+    for (int k = 0; k < 2; k++) begin
+      repeat (1 + k) push_all(unit(U_DATA));
+      push_all(unit(U_SKP, 3 + k, 2'b01));
+      pcie_data(3, 0);
+    end
+    pcie_data(8, 0);
+    push_all(unit(U_SKP, 5));
+    pcie_data(6, 0);
+    push_all(unit(U_SDS));
+    pcie_data(50, 8);
+    push_all(unit(U_EIEOS));
+    pcie_data(120, 12);
+    for (int k = 0; k < 4; k++) begin
+      push_all(unit(U_SKP, 3 + k));
+      push_all(unit(U_SKP, 7 - k, 2'b01));
+      pcie_data(4, 0);
+    end
+    wait_idle(4000);
+
+    // stops in plain data: the flit count holds
+    pcie_data(600, 0);
+    cycles(100);
+    for (int k = 0; k < 6; k++) begin
+      stop_level = 1;
+      cycles(1 + 3 * k);
+      stop_level = 0;
+      cycles(40);
+    end
+    wait_idle(4000);
+
+    // three misplaced SKP sets cost the lock
+    for (int k = 0; k < 3; k++) begin
+      push_all(unit(U_DATA));
+      push_all(unit(U_SKP, 3));
+    end
+    pcie_data(8, 0);
+    wait_idle(400);
+    expect_at_least("lane 1 losses", model.loss_count[1], 65);
+  endtask
+
+
+  task automatic run_e66();
+    max_cycles = 40000;
+    set_am_code(24'($urandom()));
+    set_reg(8'h04, 24'd1);
+    set_path_mode(2);
+    read_policy = '{1, 2};
+    set_rates(40, 100, 0);
+    lock_sweep(2);
+    wait_idle(20000);
+    expect_at_least("lane 0 locks in the sweep", model.lock_count[0], 64);
+    expect_at_least("lane 1 losses in the sweep", model.loss_count[1], 64);
+
+    // a link: control blocks, marker codes in data blocks, bad headers below LOSS_LIMIT 3, stops
+    set_reg(8'h04, 24'd3);
+    set_rates(83, 100, 0);
+    random_prefix(4);
+    eth_stream(3, 40, 20);
+    for (int k = 0; k < 2; k++) begin
+      repeat (2) push_all(unit(U_DATA));
+      push_all(unit(U_AM_DATA));
+      repeat (1 + k) push_all(unit(U_BAD, 0, k ? 2'b11 : 2'b00));
+      push_all(unit(U_CTRL));
+    end
+    eth_stream(4, 40, 30);
+    wait_lock(2'b11, 2000, "e66 link");
+    wait_idle(4000);
+
+    // stops in blocks without markers
+    repeat (400) push_all(unit($urandom_range(3) == 0 ? U_CTRL : U_DATA));
+    cycles(40);
+    for (int k = 0; k < 5; k++) begin
+      stop_level = 1;
+      cycles(1 + 5 * k);
+      stop_level = 0;
+      cycles(30);
+    end
+    set_rates(1, 1, 0);
+    wait_idle(6000);
+    repeat (3) push_all(unit(U_BAD, 0, 2'b11));
+    eth_stream(1, 10, 20);
+    wait_idle(400);
+    expect_at_least("lane 0 losses", model.loss_count[0], 65);
+
+    // LOSS_LIMIT 15 holds through 14 bad headers, and 0 is taken as 1
+    set_reg(8'h04, 24'd15);
+    eth_stream(1, 10, 20);
+    repeat (14) push_all(unit(U_BAD, 0, 2'b00));
+    eth_stream(1, 10, 20);
+    wait_idle(1000);
+    set_reg(8'h04, 24'd0);
+    push_all(unit(U_BAD, 0, 2'b11));
+    eth_stream(1, 10, 20);
+    wait_idle(400);
+    expect_at_least("lane 1 losses", model.loss_count[1], 66);
+    expect_at_least("lane 1 marks", model.mark_count[1], 6);
+  endtask
+
+  task automatic run_e257();
+    max_cycles = 40000;
+    set_am_code(24'($urandom()));
+    set_reg(8'h04, 24'd1);
+    set_reg(8'h03, 24'd2);
+    set_path_mode(3);
+    read_policy = '{2, 1};
+    set_rates(83, 100, 0);
+    lock_sweep(3);
+    wait_idle(20000);
+    expect_at_least("lane 1 locks in the sweep", model.lock_count[1], 64);
+    expect_at_least("lane 0 losses in the sweep", model.loss_count[0], 64);
+
+    // a link at AM_SPACING 12: early markers, missing markers below LOSS_LIMIT 3, marker codes in data blocks
+    set_reg(8'h04, 24'd3);
+    set_reg(8'h03, 24'd12);
+    random_prefix(4);
+    eth_stream(3, 12, 40);
+    repeat (5) push_all(unit(U_DATA));
+    eth_stream(2, 12, 40);
+    push_all(unit(U_AM_BAD));
+    repeat (11) push_all(unit(U_DATA));
+    push_all(unit(U_AM_DATA));
+    repeat (11) push_all(unit(U_CTRL));
+    eth_stream(4, 12, 40);
+    wait_lock(2'b11, 2000, "e257 link");
+    wait_idle(4000);
+    for (int k = 0; k < 4; k++) begin
+      push_all(unit(U_AM_BAD));
+      repeat (11) push_all(unit(U_DATA));
+    end
+    wait_idle(1000);
+    expect_at_least("lane 1 losses", model.loss_count[1], 65);
+
+    // lock on a marker seen while ctl_stop is high: the first miss is counted from the first block after the stop
+    set_reg(8'h03, 24'd8);
+    set_reg(8'h04, 24'd1);
+    for (int k = 0; k < 3; k++) begin
+      stop_level = 1;
+      cycles(4);
+      foreach (src[l])
+        src[l].push_junk(64 + 7 * l + 19 * k);
+      push_all(unit(U_AM));
+      repeat (20) push_all(unit(U_DATA));
+      cycles(20 + 9 * k);
+      stop_level = 0;
+      wait_idle(1000);
+    end
+    expect_at_least("lane 0 conversions", model.conversion_count[0], 3);
+    expect_at_least("lane 1 losses", model.loss_count[1], 68);
+  endtask
+
+
+  task automatic run_flush();
+    int v;
+    max_cycles = 40000;
+    random_seeds();
+    read_policy = '{1, 1};
+    set_rates(1, 1, 0);
+    new_link(1, 3000);
+    wait_lock(2'b11, 400, "flush, first link");
+    cycles(100);
+
+    // a one-cycle flush with words in flight and reads running
+    flush_pulse(1);
+    cycles(40);
+    new_link(1, 3000);
+    wait_lock(2'b11, 400, "flush, second link");
+    cycles(150);
+
+    // reads in the cycles before, of and after the flush; the last reads the emptied ring
+    read_once = '{1, 1};
+    cycles(1);
+    read_once = '{1, 1};
+    flush_level = 1;
+    cycles(1);
+    read_once = '{1, 1};
+    flush_level = 0;
+    cycles(1);
+    read_once = '{0, 1};
+    cycles(30);
+    new_link(1, 3000);
+    wait_lock(2'b11, 400, "flush, third link");
+    cycles(120);
+
+    // register accesses next to a flush
+    bus_write(8'h03, 24'h00_1234);
+    bus_read(8'h03);
+    bus_write(8'h04, 24'h00_0007);
+    bus_read(8'h04);
+    bus_read(8'h05);
+    cycles(1);
+    flush_pulse(1);
+    cycles(1);
+    bus_read(8'h05);
+    bus_write(8'h03, 24'h00_4000);
+    bus_read(8'h05);
+    cycles(20);
+    new_link(1, 3000);
+    wait_lock(2'b11, 400, "flush, fourth link");
+    cycles(80);
+
+    // writes past a full ring, then a flush with one lane disabled and ctl_stop high
+    read_policy = '{0, 0};
+    cycles(DESKEW_DEPTH + 30);
+    read_policy = '{1, 2};
+    cycles(150);
+    enable_level = 2'b10;
+    stop_level = 1;
+    cycles(10);
+    flush_pulse(1);
+    cycles(10);
+    enable_level = 2'b11;
+    stop_level = 0;
+    read_policy = '{1, 1};
+    new_link(1, 3000);
+    wait_lock(2'b11, 400, "flush, fifth link");
+    cycles(80);
+
+    // four cycles, as the spine holds it, then every slot of the emptied rings read
+    flush_pulse(4);
+    cycles(30);
+    read_policy = '{0, 0};
+    repeat (DESKEW_DEPTH + 3) begin
+      read_once = '{1, 1};
+      cycles(1);
+    end
+    cycles(4);
+    unread = '{0, 0};
+    read_policy = '{1, 1};
+
+    // a flush in cycle v + 1 drops the pattern seen with V, one in v + 2 lets sts_lock rise for one cycle,
+    // one in v + 3 for two
+    for (int k = 1; k <= 3; k++) begin
+      new_link(1, 3000);
+      src[1].push_junk(64 * 20);
+      flush_after_pattern[0] = k;
+      wait_pattern(0, 200, v);
+      cycles(30);
+      if (exp_sts_lock[0] !== 1'b0)
+        error($sformatf("cycle %0d: lane 0 locked after a flush in cycle v + %0d", cyc, k));
+    end
+
+    // a 64b/66b link: the descrambler starts again after the flush
+    set_path_mode(2);
+    set_rates(83, 100, 0);
+    new_link(2, 400);
+    wait_lock(2'b11, 1000, "flush, 64b/66b link");
+    cycles(200);
+    flush_pulse(2);
+    cycles(30);
+    new_link(2, 400);
+    wait_lock(2'b11, 1000, "flush, second 64b/66b link");
+    cycles(200);
+
+    // a 128b/130b link flushed with a SKP set in flight
+    set_path_mode(0);
+    set_rates(1, 2, 1);
+    new_link(0, 400);
+    wait_lock(2'b11, 1000, "flush, 128b/130b link");
+    cycles(300);
+    flush_pulse(1);
+    cycles(30);
+    new_link(0, 400);
+    wait_lock(2'b11, 1000, "flush, second 128b/130b link");
+    cycles(300);
+
+    // a pending lock survives the flush
+    set_modes(1);
+    mode_level = 2'd1;
+    stop_level = 1;
+    cycles(2);
+    set_rates(1, 1, 0);
+    new_link(1, 600);
+    wait_pattern(1, 200, v);
+    cycles(8);
+    flush_pulse(4);
+    cycles(2);
+    stop_level = 0;
+    wait_lock(2'b11, 400, "flush with a pending lock");
+    cycles(200);
+    expect_at_least("lane 0 conversions", model.conversion_count[0], 1);
+    foreach (src[l])
+      src[l].cut();
+    cycles(40);
+  endtask
+
+  // The spine's mode change: ctl_mode and ctl_stop, a drain, a flush of four cycles, ctl_stop low
+  task automatic spine_change(int mode, bit pattern_in_stop);
+    int v;
+    mode_level = 2'(mode);
+    stop_level = 1;
+    if (pattern_in_stop) begin
+      rates_for(mode);
+      new_link(mode, 300);
+      wait_pattern(0, 200, v);
+    end
+    cycles(16);
+    flush_pulse(4);
+    cycles(2);
+    stop_level = 0;
+    if (!pattern_in_stop) begin
+      rates_for(mode);
+      new_link(mode, 300);
+    end
+    wait_lock(2'b11, 2000, $sformatf("mode change to %0d", mode));
+    cycles(150);
+  endtask
+
+  task automatic run_modes();
+    int order[10] = '{0, 2, 3, 1, 3, 0, 1, 2, 0, 3};
+    int v;
+    max_cycles = 40000;
+    random_seeds();
+    set_am_code(24'($urandom()));
+    set_reg(8'h03, 24'd12);
+    read_policy = '{1, 2};
+    set_rates(1, 1, 0);
+    new_link(1, 400);
+    wait_lock(2'b11, 400, "modes, first link");
+    cycles(100);
+    foreach (order[i])
+      spine_change(order[i], i % 2 == 0);
+    expect_at_least("lane 1 conversions", model.conversion_count[1], 5);
+
+    // a locked lane keeps its mode when ctl_mode changes without a stop
+    mode_level = 2'd2;
+    cycles(200);
+    mode_level = 2'd3;
+    expect_at_least("lane 0 still locked", int'(exp_sts_lock[0]), 1);
+
+    // an unlocked lane takes a pattern of the search mode as a pending lock; a return of ctl_mode cancels it,
+    // and a flush converts it
+    foreach (src[l])
+      src[l].cut();
+    cycles(10);
+    flush_pulse(1);
+    cycles(10);
+    for (int k = 0; k < 2; k++) begin
+      mode_level = 2'd1;
+      cycles(4);
+      set_rates(1, 1, 0);
+      new_link(1, 200);
+      wait_pattern(0, 200, v);
+      cycles(20);
+      if (k == 0) begin
+        mode_level = 2'd3;
+        cycles(40);
+        if (exp_sts_lock !== 2'b00)
+          error($sformatf("cycle %0d: a lane locked with the data path in another mode", cyc));
+      end else begin
+        flush_pulse(1);
+        wait_lock(2'b11, 200, "pending lock after a flush");
+        cycles(100);
+      end
+    end
+
+    // disabled lanes: lane 1 in mid-traffic, then both with a pending lock. The last word before the disable
+    // does not start a flit here; the disable run has that case.
+    new_link(1, 2000, 0);
+    wait_lock(2'b11, 400, "modes, link before the disable");
+    cycles(50);
+    disable_at_count[1] = 3;
+    cycles(120);
+    enable_level = 2'b11;
+    new_link(1, 300);
+    wait_lock(2'b11, 400, "lane 1 enabled again");
+    cycles(100);
+    stop_level = 1;
+    new_link(1, 300);
+    wait_pattern(0, 200, v);
+    cycles(6);
+    enable_level = 2'b00;
+    cycles(10);
+    stop_level = 0;
+    cycles(20);
+    enable_level = 2'b11;
+    new_link(1, 300);
+    wait_lock(2'b11, 400, "lanes enabled again");
+    cycles(100);
+    foreach (src[l])
+      src[l].cut();
+    cycles(40);
+  endtask
+
+  task automatic run_reset();
+    int s;
+    max_cycles = 30000;
+    random_seeds();
+    read_policy = '{1, 1};
+    set_rates(1, 1, 0);
+    new_link(1, 3000);
+    wait_lock(2'b11, 400, "reset, first link");
+    cycles(200);
+
+    // rst_n alone for 3 cycles in mid-traffic; in the cycle after it a register read, a read of the
+    // emptied ring and the first word of a lock pattern that needs the zeros ahead of it
+    for (int k = 0; k < 3; k++) begin
+      reset_from = cyc + 1;
+      reset_until = reset_from + (k == 0 ? 3 : k == 1 ? 1 : 9);
+      s = reset_until;
+      foreach (src[l]) begin
+        src[l].cut();
+        src[l].stall_from = reset_from;
+        src[l].stall_until = k == 2 ? s + DESKEW_DEPTH + 8 : s;
+        src[l].push(raw_unit({128{2'b11}}, 128));
+      end
+      repeat (3) push_all(unit(U_TS));
+      push_all(unit(U_SDS));
+      pcie_data(1500, 40);
+      wait_until(s);
+      if (k == 1)
+        bus_write(8'h00, 24'h2A_AAAA);
+      else
+        bus_read(8'(k + 4));
+      bus_read(8'h05);
+      read_once = '{1, k != 1};
+      // every slot of the emptied rings, before the lanes write again
+      if (k == 2) begin
+        read_policy = '{0, 0};
+        repeat (DESKEW_DEPTH + 4) begin
+          cycles(1);
+          read_once = '{1, 1};
+        end
+        cycles(4);
+        unread = '{0, 0};
+        read_policy = '{1, 1};
+      end
+      wait_lock(2'b11, 200, "relock on the zeros after reset");
+      cycles(300);
+    end
+
+    // a reset in 128b/130b: the data path takes ctl_mode from the last cycle of the reset
+    set_path_mode(0);
+    set_rates(1, 2, 1);
+    new_link(0, 600);
+    wait_lock(2'b11, 1000, "reset, 128b/130b link");
+    cycles(200);
+    reset_from = cyc + 1;
+    reset_until = reset_from + 5;
+    new_link(0, 600);
+    wait_lock(2'b11, 1000, "reset, 128b/130b link after reset");
+    cycles(200);
+
+    // a reset with a pending lock and during a flush
+    mode_level = 2'd1;
+    stop_level = 1;
+    set_rates(1, 1, 0);
+    new_link(1, 300);
+    wait_pattern(0, 200, s);
+    cycles(5);
+    flush_level = 1;
+    reset_from = cyc + 2;
+    reset_until = reset_from + 2;
+    cycles(6);
+    flush_level = 0;
+    stop_level = 0;
+    cycles(20);
+    new_link(1, 400);
+    wait_lock(2'b11, 400, "after a reset with a pending lock");
+    cycles(100);
+    foreach (src[l])
+      src[l].cut();
+    cycles(40);
+  endtask
+
+  task automatic run_lock();
+    max_cycles = 40000;
+    set_am_code(24'($urandom()));
+    read_policy = '{1, 1};
+    for (int m = 0; m < 4; m++) begin
+      int locks;
+      set_path_mode((m + 1) % 4);
+      rates_for((m + 1) % 4);
+      locks = model.lock_count[0] + model.lock_count[1];
+      near_misses((m + 1) % 4);
+      wait_idle(20000);
+      if (model.lock_count[0] + model.lock_count[1] != locks)
+        error($sformatf("a near miss in mode %0d locked a lane", (m + 1) % 4));
+      new_link((m + 1) % 4, 200);
+      wait_lock(2'b11, 2000, $sformatf("lock after the near misses of mode %0d", (m + 1) % 4));
+      wait_idle(4000);
+    end
+  endtask
+
+
+  // Lane 1 disabled while it writes at full rate after SDS, with the last word before the disable at each
+  // flit count in turn. The last case is the word that starts a flit.
+  task automatic run_disable();
+    int counts[4] = '{3, 0, 2, 1};
+    max_cycles = 20000;
+    random_seeds();
+    read_policy = '{1, 1};
+    set_rates(1, 1, 0);
+    foreach (counts[k]) begin
+      new_link(1, 3000, 0);
+      wait_lock(2'b11, 400, "disable, link");
+      cycles(100);
+      disable_at_count[1] = counts[k];
+      while (disable_at_count[1] >= 0)
+        @(posedge clk);
+      cycles(40);
+      $display("cycle %0d: lane 1 was disabled in cycle %0d, its last word before then at flit count %0d", cyc,
+               disabled_at[1], (counts[k] + 3) % 4);
+      enable_level = 2'b11;
+      cycles(10);
+    end
+    foreach (src[l])
+      src[l].cut();
+    cycles(40);
+  endtask
+
+
+  // Stops of every length on locked lanes, in the modes whose blocks hold more than one payload word. The lane
+  // writes again from the first word after the stop, which may be in the middle of a block.
+  task automatic run_stop();
+    max_cycles = 20000;
+    random_seeds();
+    read_policy = '{1, 1};
+
+    // 128b/130b, with SKP sets among the blocks
+    set_path_mode(0);
+    set_rates(1, 2, 1);
+    new_link(0, 10);
+    for (int k = 0; k < 400; k++)
+      push_all(unit($urandom_range(4) == 0 ? U_SKP : $urandom_range(2) == 0 ? U_TS : U_DATA, skp_symbols(),
+                    2'($urandom_range(1))));
+    wait_lock(2'b11, 2000, "stop, 128b/130b link");
+    for (int k = 0; k < 24; k++) begin
+      stop_level = 1;
+      cycles(3 + 2 * k);
+      stop_level = 0;
+      cycles(11);
+    end
+    wait_idle(8000);
+
+    // 256b/257b
+    set_path_mode(3);
+    set_rates(83, 100, 0);
+    set_reg(8'h03, 24'd12);
+    random_prefix(2);
+    eth_stream(30, 12, 50);
+    wait_lock(2'b11, 2000, "stop, 256b/257b link");
+    for (int k = 0; k < 16; k++) begin
+      stop_level = 1;
+      cycles(2 + 3 * k);
+      stop_level = 0;
+      cycles(20);
+    end
+    wait_idle(8000);
+  endtask
+
+  initial begin
+    src[0] = new(23'h1D_BFBC);
+    src[1] = new(23'h06_07BB);
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("max_print=%d", max_print));
+    // The flush and reset runs read empty rings and write past full ones on purpose, as the interface document
+    // defines, which the spine never does and the RTL asserts once armed. Their first reset leaves the
+    // assertions off.
+    if (test == "flush" || test == "reset")
+      reset_until = SHORT_RESET;
+    wait_until(reset_until + 2);
+    case (test)
+      "workload": run_workload();
+      "registers": run_registers();
+      "p130": run_p130();
+      "flit": run_flit();
+      "e66": run_e66();
+      "e257": run_e257();
+      "flush": run_flush();
+      "modes": run_modes();
+      "reset": run_reset();
+      "lock": run_lock();
+      "disable": run_disable();
+      "stop": run_stop();
+      default: error($sformatf("unknown test %s", test));
+    endcase
+    finish_now();
+  end
+
+endmodule
