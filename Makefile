@@ -4,6 +4,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 JOBS ?= 8
 FUNCTION_JOBS ?= 4
+PAIR_SIGNOFF_JOBS ?= 6
 
 .PHONY: all test ci ci-function ci-layout bench mutants coverage early early-pair early-top xprop clean
 .PHONY: signoff signoff-scripts scan-final xprop-final flat ir-sum
@@ -42,17 +43,37 @@ early-top: top-synth
 xprop: pair-synth top-synth
 	scripts/reset_xprop.sh
 
-# Full sign-off from the committed files, outside CI: both levels to GDS, the sign-off command on
-# each, and the project's own checks on the final layouts. It takes hours. Every check runs even
-# when an earlier one fails, and the target fails if any did.
-signoff: pair-gds pair-views top-gds
+# Full sign-off from the committed files, outside CI: both levels to GDS with their ECO stages,
+# the sign-off command on each, and the project's own checks on the final layouts. It takes hours.
+# The partition's run goes beside the top's flow, and the top's run follows it, because its
+# levels check reads the partition's verdict. Every check runs even when an earlier one fails,
+# and the target fails if any did.
+SIGNOFF_STATUS := build/signoff/status
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
 	status=0; \
-	$(SIGNOFF) run signoff/pcs_lane_pair.toml --out build/signoff/pcs_lane_pair -j $(JOBS) || status=1; \
-	$(SIGNOFF) run signoff/threadfin_pcs.toml --out build/signoff/threadfin_pcs -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory -j2 signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
+	for level in pcs_lane_pair threadfin_pcs; do \
+	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_STATUS)/$$level.log 2>/dev/null | tail -1); \
+	  echo "$$level: $${verdict:-no verdict}"; \
+	  [[ $$verdict == "SIGNOFF PASS" ]] || status=1; \
+	done; \
 	exit $$status
 
-signoff-scripts: check-floorplan top-check check-power-sources scan-final xprop-final flat ir-sum
+.PHONY: signoff-pair signoff-top
+signoff-pair: pair-gds
+	mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/pcs_lane_pair.toml --out build/signoff/pcs_lane_pair -j $(PAIR_SIGNOFF_JOBS) \
+	  > $(SIGNOFF_STATUS)/pcs_lane_pair.log 2>&1 || true
+
+signoff-top: top-gds signoff-pair
+	$(SIGNOFF) run signoff/threadfin_pcs.toml --out build/signoff/threadfin_pcs -j $(JOBS) \
+	  > $(SIGNOFF_STATUS)/threadfin_pcs.log 2>&1 || true
+
+signoff-scripts: check-floorplan top-check check-power-sources scan-final xprop-final flat ir-sum cell-count pin-file picture
 
 # Both read the sign-off runs of the two levels above: their parasitics, and their IR figures.
 flat: pair-final top-final
@@ -68,6 +89,7 @@ xprop-final: pair-final top-final
 	PAIR_NETLIST=build/flow/pcs_lane_pair/6_final.v TOP_NETLIST=build/flow/threadfin_pcs/6_final.v scripts/reset_xprop.sh
 
 -include flow/flow.mk
+-include flow/reports.mk
 
 clean:
 	rm -rf build/*

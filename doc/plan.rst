@@ -169,7 +169,7 @@ Lock is then kept as follows, with ``LOSS_LIMIT`` a partition register (default 
    * - 1
      - misplaced SKP ordered sets after SDS (a SKP that does not start on a flit boundary; one that does clears the count)
    * - 3
-     - missing alignment markers (a marker is expected every ``AM_SPACING`` blocks, counted from the start of one marker block to the start of the next; after lock the count starts at the lane's first written block, taken as the block after the lock marker, so the first miss can be counted up to 2 blocks late)
+     - missing alignment markers (a marker is expected every ``AM_SPACING`` blocks, counted from the start of one marker block to the start of the next; after a lock taken while ``ctl_stop`` is low, the first marker is expected ``AM_SPACING`` blocks after the lock marker, and a marker in any block restarts the count; after a lock found in a drain, the count starts at the first block after ``ctl_stop`` falls)
 
 A lane that loses lock stops writing, counts the loss in ``LOCK_LOSSES`` and searches again.
 EIEOS is not sent once the data stream has started, so a missing EIEOS never costs lock.
@@ -278,7 +278,16 @@ A write must never reach the row that is being read in the same cycle, so S + 4 
 
 Alignment happens in the first cycle in which every enabled lane holds a mark and no lane has written more than ``SKEW_WORDS`` words after its own.
 A skew of exactly ``SKEW_WORDS`` words aligns, and one word more gives a deskew error.
-After alignment, a lane whose fill would pass ``DESKEW_DEPTH`` (because another lane stopped writing) also gives a deskew error, and the controller returns every lane to pre-alignment.
+After alignment the controller keeps each lane's fill, the words that the lane has written and not yet read as the controller counts them.
+When a lane with a fill of ``DESKEW_DEPTH`` − 4 writes a word in a cycle in which no row can be read (because another lane stopped writing), the 3 words in flight could reach the row being read, so the controller ends alignment in that cycle.
+This counts one deskew error, however many lanes are full, and no row is read.
+From then on every lane's unread words, including a mark written in that cycle, are pre-alignment words, read one per lane per cycle, so the first of them leaves in the cycle in which the row would have.
+Each lane then waits for its next mark and the pairing rule applies again.
+The Ethernet modes pair again on the next alignment marker, and the PCIe modes on the next SDS, which comes only with a new training.
+
+An aligned lane that loses lock also ends alignment, because after its relock it may start on another word of the stream than the other lanes (in flit mode the first written word depends on the pattern's bit offset).
+In the cycle in which the station's copy of ``sts_error`` is high for an enabled lane, the controller ends alignment exactly as for an overflow, but counts no deskew error.
+Every lane's unread words are then delivered as pre-alignment words, and every lane waits for its next mark, which in PCIe is the SDS of the new training.
 
 Spine
 =====
@@ -434,7 +443,8 @@ The die is then 402.624 × 118.800 um (3.39:1), with channels of 10.368 um and a
 Inside a partition the data flows from the PHY pins on the south edge north through each lane's gearbox, past the descrambler to the SRAMs on the outer edge, and back as read data to the registers and pins on the spine-side edge.
 The spine holds the stations, the deskew controller and crossbar, and the merge registers along its north edge under the output pins.
 The channels carry soft placement blockages, so that global placement keeps logic out of them and repair can still put buffers there.
-Every output of an outer partition is buffered in the channel beside its pin, because the partition's drivers are sized for the 10 fF load of its budget and the wire across the inner partition is longer.
+Every partition pin that connects to the spine has a top buffer (BUFx4) beside it, so that the pin sees the driver and the 10 fF load that the partition's budget assumes.
+The buffers of the outer partitions stand in the channels, and each crossing gets a second buffer at its spine end, in both directions, so that no driver carries the wire across the inner partition together with the pin or the station.
 The configuration decoder sits at the north edge beside its pins.
 
 The platform's vertical tracks start a quarter pitch in, so a mirrored pin lands half a pitch off track, and no single origin can put M3, M5 and M7 on track after mirroring.
@@ -476,6 +486,10 @@ The protocol is configuration and not a timing mode.
 ``clk`` enters on the south edge at the spine axis.
 The top's tree runs a trunk up the spine and balanced branches to the four partition clock pins, with the outer branches crossing the inner partitions in the band.
 The spine's registers are clocked later by the partition's own insertion delay, so registers on both sides of every boundary see the clock within 30 ps.
+Each partition's timing views come with the clock arrival at its port registers, per port and corner.
+The tree builder aims every branch so that the range of skews over the register pairs of that partition's edge is centred on zero at SS and at FF.
+It does so on placement estimates, which put the spine's registers up to 20 ps later than extraction, so it aims 5 ps early.
+The ECO stage then reads the same range on the extracted parasitics, moves a whole delay buffer (about 20 ps at SS) into or out of a branch where that gains more than 5 ps, and picks the threshold voltage of the branch's buffers, which moves the clock by a few ps without new wires.
 Inside the partition the SRAM clock pins hang on the register tree.
 
 Clock gates (``pcs_clock_gate``, ASAP7's ICG with its test enable on ``scan_en``) sit on the gearbox window, the sidecar, the SRAM-side registers, disabled lanes, and the spine's crossbar and merge data when no word is read.
@@ -485,94 +499,285 @@ Partition budgets
 =================
 
 Every partition port is registered on both sides, so each crossing is one register-to-register path that the partition and the top share.
-The partition is closed alone against input and output delays that stand for the top's part of that path.
+The partition is closed alone against input and output delays that stand for the top's part of that path, and the top is closed against the partition's Liberty views.
 Like the top's port budgets, they count from the mean clock arrival at the registers, here the partition's own.
-A budget is chosen at least as large as the top's worst part, so a partition that meets its budgets leaves the top's side enough time, and the flat path never fails where both levels pass.
+The budget is the top's share of the cycle, and the partition keeps what is left after the 30 ps setup uncertainty.
+A budget is chosen at least as large as the top's worst part, so a partition that meets its budgets leaves the top's side enough time.
 
-The top's part of a spine-side crossing is the station register's clock-to-output, the wire to or from the partition pin, and the difference between the two levels' mean arrivals.
-The figures below are from the placed top at SS with 5% derate and placement parasitics, with the partitions' clock pins set back by their own insertion delay as the top's tree will do.
-
-.. list-table:: Top's part of a crossing
-   :header-rows: 1
-
-   * - item
-     - delay (ps)
-     - where
-   * - station to partition pin, worst
-     - 250
-     - ``u_pair0/ctl_read[1]``, across ``u_pair1`` and the channel
-   * - reset pipeline to partition pin, worst
-     - 358
-     - ``u_pair0/rst_n``
-   * - partition pin to station, worst, with the station's setup
-     - 138
-     - ``u_pair0/reg_rdata[6]``
-   * - PHY port buffer and wire
-     - 31
-     - ``phy_valid[2]`` to ``u_pair1``
-   * - mean arrivals of the two levels
-     - 30
-     - the clock plan's limit for registers on both sides of a boundary
-
-An input's top part is therefore at most 358 + 30 = 388 ps, and an output's at most 138 + 30 = 168 ps.
-We give the top 600 ps both ways, which leaves the partition 370 ps for the pin-side register, its port buffer and its hold buffers.
-A PHY input arrives 400 ps after the top's mean arrival (the locked top budget), and the buffer and the level offset add 61 ps, within the partition's 480 ps.
-In the shift mode the top budget is 3.0 ns, and the scan paths between the north-edge ports and the spine-side pins take at most 160 ps more, well within 4.0 ns.
-Sign-off holds ``scan_en`` by case analysis in both modes, but the flow times it free so that repair buffers it and sees the shift paths.
-Its func budget is therefore the top's scan budget of 200 ps, which leaves the flow room for a buffer tree to every scan flop.
-
-For hold, an input budget of 0 assumes a source that changes exactly at the mean arrival.
-A station's clock-to-output at FF (about 30 ps, from its Liberty) covers the level offset, so 0 is safe.
-An output must stay 30 ps past the partition's mean arrival, for a station clocked up to 30 ps later, so its minimum delay is -30 ps.
-
-.. list-table:: Partition budgets (ps from the mean clock arrival, uncertainty 30 ps setup and 8 ps hold)
+.. list-table:: Shares of the cycle (ps from the partition's mean clock arrival)
    :header-rows: 1
 
    * - ports
+     - direction
      - mode
-     - input max
-     - input min
-     - output max
-     - output min
-     - partition's share (max)
+     - top's share
+     - partition's share
+     - minimum
    * - ``phy_data``, ``phy_valid``
+     - in
      - func
      - 480
-     - 0
-     -
-     -
      - 490
+     - 0
    * - ``rst_n``, ``ctl_*``, ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``scan_in``
+     - in
      - func
      - 600
-     - 0
-     -
-     -
      - 370
+     - 0
    * - ``scan_en``
+     - in
      - func
      - 200
-     - 0
-     -
-     -
      - 770
+     - 0
    * - ``rd_data``, ``rd_side``, ``sts_*``, ``reg_rvalid``, ``reg_rdata``, ``scan_out``
+     - out
      - func
-     -
-     -
      - 600
-     - -30
      - 370
+     - −30
    * - every port except ``clk``
+     - both
      - shift
      - 4000
-     - 0
-     - 4000
-     - -30
      - 5970
+     - 0 in, −30 out
+
+The spine-side ports get 600 ps, which covers the longest crossing (the reset to ``u_pair0``) with 147 ps to spare and leaves the partition 370 ps for its pin-side register, its port buffer and its hold buffers.
+The PHY inputs get 480 ps, the die's 400 ps and the top's port path, which leaves the partition 490 ps.
+Sign-off holds ``scan_en`` by case analysis in both modes and never times it, but the flow times it free so that repair buffers it and sees the shift paths.
+Its 200 ps in func leave the flow room for a buffer tree to every scan flop.
+In shift every port gets 4.0 ns, the die's 3.0 ns at the north edge and the wire from there to the spine-side pins.
+
+Setup
+-----
+
+The table gives the top's part of every crossing in the layouts of run r10.
+It was measured at each partition pin of the routed top, with the top's sign-off parasitics and the partitions' Liberty views, and is counted from the partition's mean register arrival in the flat timing of run r10.
+For an input it is the arrival at the pin, and for an output the time from the pin to the station's setup.
+The partition's part is its share less its worst slack in its own sign-off (run r09, on the layout of run r08).
+Each figure is the worst of its group, at SS and then at FF.
+
+.. list-table:: Parts of the cycle (ps from the partition's mean clock arrival, SS / FF)
+   :header-rows: 1
+
+   * - ports
+     - top's share
+     - ``u_pair0``, outer, MY
+     - ``u_pair1``, inner, MY
+     - ``u_pair2``, inner, R0
+     - ``u_pair3``, outer, R0
+     - partition's share
+     - partition's part
+   * - ``phy_*``
+     - 480
+     - 478.6 / 434.4
+     - 468.1 / 430.8
+     - 463.8 / 428.6
+     - 467.1 / 425.9
+     - 490
+     - 188.7 / 90.7
+   * - ``rst_n``
+     - 600
+     - 453.1 / 276.6
+     - 375.4 / 212.6
+     - 229.4 / 138.7
+     - 296.9 / 196.4
+     - 370
+     - 157.3 / 77.8
+   * - ``ctl_*``
+     - 600
+     - 331.6 / 215.2
+     - 174.5 / 88.2
+     - 139.1 / 66.0
+     - 369.1 / 224.6
+     - 370
+     - 163.2 / 83.9
+   * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - 600
+     - 373.5 / 256.5
+     - 126.9 / 62.9
+     - 113.0 / 57.4
+     - 352.8 / 196.0
+     - 370
+     - 174.6 / 87.4
+   * - ``scan_in``
+     - 600
+     - 292.3 / 244.8
+     - 312.1 / 260.7
+     - 294.2 / 251.8
+     - 285.1 / 239.1
+     - 370
+     - 172.1 / 85.9
+   * - ``rd_*``
+     - 600
+     - 260.1 / 178.0
+     - 82.6 / 46.9
+     - 100.2 / 64.3
+     - 340.9 / 230.0
+     - 370
+     - 208.4 / 100.5
+   * - ``sts_*``
+     - 600
+     - 191.4 / 131.8
+     - 62.5 / 37.3
+     - 55.7 / 33.7
+     - 288.2 / 206.3
+     - 370
+     - 228.0 / 105.7
+   * - ``reg_rvalid``, ``reg_rdata``
+     - 600
+     - 320.1 / 215.4
+     - 79.7 / 42.8
+     - 88.2 / 48.8
+     - 206.2 / 136.0
+     - 370
+     - 167.7 / 82.0
+   * - ``scan_out``
+     - 600
+     - 279.8 / 247.6
+     - 273.2 / 251.2
+     - 342.2 / 292.6
+     - 307.8 / 271.8
+     - 370
+     - 189.9 / 92.9
+
+Both sides carry the 5% derates as sign-off applies them.
+With those and the driving cell, the partition's sign-off sees an input arrive up to 14.5 ps later than the face value of its budget at SS (8.7 ps at FF), and up to as much earlier.
+
+Apart from the reset, the inner partitions' station crossings take at most 174.5 ps at SS, and the outer ones up to 373.5 ps (the register bus to ``u_pair0``), which leaves 226.5 ps of the 600.
+The reset is the longest crossing, 453.1 ps to ``u_pair0``, because the reset pipeline's register stands by the ``rst_n`` pin east of the spine's axis.
+The scan ports' parts hold the die's 200 ps at the north edge.
+A PHY input reaches ``u_pair0`` 478.6 ps after that partition's mean arrival.
+The die's 400 ps count from the top's reference register, whose late edge comes 24.2 ps after ``u_pair0``'s mean, and the port, a hold buffer and the input buffer add 1.4, 30.1 and 22.8 ps.
+That is 1.4 ps inside the face value of 480 ps and 15.9 ps inside the derated one.
+The partition's own part is at most 228.0 ps at SS (``sts_ready``), 142 ps inside its share.
+In shift the top's part is at most 3,142.3 ps at SS (``u_pair2/scan_out[3]``) against 4,000 ps, and the partition's at most 228.0 ps against 5,970 ps.
+
+The crossing geometry is symmetric.
+Each outer partition's spine-side edge lies 79.488 um from the spine and each inner one abuts it, and the MY copies are mirror images of the R0 copies but for the 0.024 um grid offset.
+The measured parts are not symmetric.
+On station crossings the two outer copies differ by up to 114 ps (read buses 260.1 ps on ``u_pair0`` and 340.9 ps on ``u_pair3``, register answers 320.1 and 206.2 ps), because the stations and the repair buffers along each crossing sit differently on the two sides of the spine.
+For example, the register that drives ``u_pair0/reg_wdata[10]`` stands at x 240.2 um, 39 um east of the spine's axis.
+Neither orientation is worse in every group, and every budget holds for the worse side.
+
+Driver and load
+---------------
+
+The partition's sign-off drives every input from a BUFx4_ASAP7_75t_R and loads every output with 10 fF, as the block's own ports are.
+The driver sets the slew with which the partition's input paths are timed (15 to 29 ps at SS), and the 10 fF is the load that its port buffers are sized for.
+Both are limits on the top's side.
+An input edge slower than the buffer's, or an output load above 10 fF, makes the partition's part longer than its sign-off saw, and neither share covers the difference.
+This is why every output of an outer partition is buffered in the channel beside its pin, which holds those loads at 0.9 fF or less.
+
+The layouts of run r10 do not yet meet both limits.
+The outer partitions' inputs cross the inner partition without a channel buffer and arrive with slews above 320 ps on 29 pins, up to 608 ps at SS (``u_pair0/reg_addr[6]``).
+The partition's part for ``ctl_*`` on ``u_pair0`` grows from 163.2 ps in its own sign-off to 230.2 ps in the flat timing of run r10.
+On 33 outputs of the inner partitions the load is above 10 fF, up to 17.3 fF (``u_pair2/rd_data[47]``).
+Flat timing sees the real slews and loads and passes, with 306.8 ps of setup at SS on the paths from the spine into ``u_pair0`` (run r10).
+The top's sign-off sees the loads through the output tables of the partition's Liberty view, but not the slews, because that view's input constraints are scalars and its pins carry no slew limit.
+
+Hold
+----
+
+An input minimum of 0 tells the partition's sign-off that new data can reach the pin at its mean clock arrival, and that check carries the partition's own 8 ps of hold uncertainty.
+The top therefore has to hold each input only until the partition's mean arrival.
+A station launches on its own clock, which the boundary skew limit allows up to 30 ps before the partition's registers, so the station's clock-to-output and the wire after it must cover that lead.
+SDFHx1, the stations' flop, takes 29.9 ps from clock to output at FF with the early derate (``u_station2/ctl_flush``, run r10).
+At the full limit the flop and the 8.7 ps early allowance leave the top 8.6 ps, plus the wire and any gate after the flop.
+In run r10 the station behind ``u_pair2/ctl_flush`` clocks 25.9 ps before that partition's mean arrival at FF, and that pin is still the earliest of all station-driven inputs, changing 10.2 ps after the mean.
+
+An output minimum of −30 ps tells the partition's sign-off to hold each output 30 ps past its mean arrival, again with its own 8 ps of uncertainty, so the output holds for 38 ps.
+After the derates its sign-off requires 29.3 ps at FF (run r09).
+A station clocked up to 30 ps after the partition's registers needs the old value for its own hold time and the top's 8 ps of uncertainty after its clock.
+The two 8 ps cancel and the 30 ps covers the skew limit, so the top's margin is the wire from the pin less the station's hold time, which is 4.6 ps for SDFHx1 at FF (run r10).
+
+.. list-table:: Earliest change at the partition's input pins at FF, against a budget of 0 (ps after the partition's mean arrival, run r10)
+   :header-rows: 1
+
+   * - ports
+     - ``u_pair0``
+     - ``u_pair1``
+     - ``u_pair2``
+     - ``u_pair3``
+     - partition's hold slack
+   * - ``phy_*``
+     - −8.5
+     - −12.2
+     - −14.5
+     - −17.0
+     - 6.0
+   * - ``rst_n``
+     - 210.9
+     - 153.3
+     - 85.3
+     - 137.6
+     - 14.8
+   * - ``ctl_*``
+     - 55.9
+     - 17.4
+     - 10.2
+     - 22.4
+     - 15.8
+   * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - 35.9
+     - 17.1
+     - 11.5
+     - 33.4
+     - 15.6
+   * - ``scan_in``
+     - 0.2
+     - 2.3
+     - 12.8
+     - 2.6
+     - 8.4
+
+.. list-table:: Latest hold that the stations need at the partition's output pins at FF, against 29.3 ps guaranteed (ps after the partition's mean arrival, run r10)
+   :header-rows: 1
+
+   * - ports
+     - ``u_pair0``
+     - ``u_pair1``
+     - ``u_pair2``
+     - ``u_pair3``
+     - partition's earliest change
+   * - ``rd_*``
+     - −2.5
+     - 19.6
+     - 14.7
+     - −32.4
+     - 48.6
+   * - ``sts_*``
+     - −24.6
+     - 7.6
+     - 8.9
+     - −23.7
+     - 48.8
+   * - ``reg_rvalid``, ``reg_rdata``
+     - −70.6
+     - 22.3
+     - 17.6
+     - −10.7
+     - 50.7
+   * - ``scan_out``
+     - −58.0
+     - −51.8
+     - −65.3
+     - −67.3
+     - 57.1
+
+The partition's hold slack and its earliest output change come from its own sign-off (run r09).
+The outputs hold at least 7.0 ps beyond what any station needs, counted against the 29.3 ps that the budget guarantees at FF (``u_pair1/reg_rdata[13]``).
+The station-driven inputs and the scan inputs meet the budget.
+
+The PHY inputs do not.
+They come from the die's ports, whose minimum of 0 counts from the top's reference register, through as little as one buffer, and the partitions' registers are clocked up to 13.6 ps after the spine's (226.5 against 212.9 ps at FF, run r10).
+They reach ``u_pair3`` up to 17.0 ps before its mean arrival at FF (``phy_data[64]``), 8.3 ps beyond the early allowance.
+At SS they come up to 21.2 ps early (``u_pair2``), against an allowance of 14.5 ps and a partition hold slack of 45.1 ps.
+The partition's own PHY paths have the margin, and flat timing passes with 6.9 ps of hold at FF on ``u_pair3``'s PHY inputs (run r10), but the budget does not guarantee it.
 
 The budgets are kept once, as ``[[timing.port]]`` entries in nanoseconds in the partition's budget file, which the partition's sign-off configuration includes and its SDC reads.
-Every port is driven by a BUFx4 (RVT) and loads 10 fF, as at the top.
 The partition's timing views are written from the same SDC without its driving cell, so the top sees the partition's own arcs.
 
 Power

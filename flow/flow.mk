@@ -77,7 +77,7 @@ TOP_SDC = $(FLOW_REPO)/flow/threadfin_pcs/threadfin_pcs.sdc $(FLOW_REPO)/flow/th
   $(FLOW_REPO)/flow/tcl/port_budgets.tcl $(FLOW_REPO)/signoff/threadfin_pcs.limits.toml
 
 .PHONY: pair-synth pair-floorplan pair-taps pair-pdn pair-scan pair-global-place pair-stitch pair-place pair-views
-.PHONY: pair-cts pair-repair pair-grt pair-route pair-final pair-gds
+.PHONY: pair-cts pair-repair pair-grt pair-route pair-eco pair-final pair-gds
 pair-synth: $(PAIR_BUILD)/1_synth.v
 pair-floorplan: $(PAIR_BUILD)/2_1_floorplan.odb
 pair-taps: $(PAIR_BUILD)/2_2_taps.odb
@@ -90,6 +90,7 @@ pair-cts: $(PAIR_BUILD)/4_1_cts.odb
 pair-repair: $(PAIR_BUILD)/4_2_repair.odb
 pair-grt: $(PAIR_BUILD)/5_1_grt.odb
 pair-route: $(PAIR_BUILD)/5_2_route.odb
+pair-eco: $(PAIR_BUILD)/5_3_eco.odb
 pair-final: $(PAIR_BUILD)/6_final.odb
 pair-gds: $(PAIR_BUILD)/6_final.gds
 pair-views: $(PAIR_BUILD)/views/pcs_lane_pair.lef
@@ -132,7 +133,10 @@ $(PAIR_BUILD)/5_1_grt.odb: $(PAIR_BUILD)/4_2_repair.odb $(call hashed,$(FLOW_REP
 $(PAIR_BUILD)/5_2_route.odb: $(PAIR_BUILD)/5_1_grt.odb $(call hashed,$(FLOW_REPO)/flow/tcl/detail_route.tcl)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),detail_route.tcl,5_2_route)
 
-$(PAIR_BUILD)/6_final.odb: $(PAIR_BUILD)/5_2_route.odb $(call hashed,$(FLOW_REPO)/flow/tcl/final.tcl) $(call hashed,$(AFTER_CTS))
+$(PAIR_BUILD)/5_3_eco.odb: $(PAIR_BUILD)/5_2_route.odb $(call hashed,$(FLOW_REPO)/flow/tcl/eco.tcl)
+	$(call stage,pcs_lane_pair,$(PAIR_BUILD),eco.tcl,5_3_eco)
+
+$(PAIR_BUILD)/6_final.odb: $(PAIR_BUILD)/5_3_eco.odb $(call hashed,$(FLOW_REPO)/flow/tcl/final.tcl) $(call hashed,$(AFTER_CTS))
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),final.tcl,6_final)
 
 $(PAIR_BUILD)/6_final.gds: $(PAIR_BUILD)/6_final.odb
@@ -142,12 +146,12 @@ $(PAIR_BUILD)/6_final.gds: $(PAIR_BUILD)/6_final.odb
 # block views. CI takes them from the placed partition, because routing does not fit its time.
 PAIR_VIEWS_FROM ?= routed
 ifeq ($(PAIR_VIEWS_FROM),placed)
-$(PAIR_BUILD)/views/pcs_lane_pair.lef: $(PAIR_BUILD)/3_3_place.odb $(call hashed,$(FLOW_REPO)/flow/tcl/pair_views_placed.tcl) $(call hashed,$(PAIR_SDC))
+$(PAIR_BUILD)/views/pcs_lane_pair.lef: $(PAIR_BUILD)/3_3_place.odb $(call hashed,$(FLOW_REPO)/flow/tcl/pair_views_placed.tcl $(FLOW_REPO)/flow/tcl/edge_registers.tcl) $(call hashed,$(PAIR_SDC))
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),pair_views_placed.tcl,4_views_FF,FLOW_CORNER=FF)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),pair_views_placed.tcl,4_views_TT,FLOW_CORNER=TT)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),pair_views_placed.tcl,4_views_SS,FLOW_CORNER=SS)
 else
-$(PAIR_BUILD)/views/pcs_lane_pair.lef: $(PAIR_BUILD)/6_final.odb $(call hashed,$(FLOW_REPO)/flow/tcl/pair_views.tcl) $(call hashed,$(PAIR_SDC))
+$(PAIR_BUILD)/views/pcs_lane_pair.lef: $(PAIR_BUILD)/6_final.odb $(call hashed,$(FLOW_REPO)/flow/tcl/pair_views.tcl $(FLOW_REPO)/flow/tcl/edge_registers.tcl) $(call hashed,$(PAIR_SDC))
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),pair_views.tcl,4_views_FF,FLOW_CORNER=FF)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),pair_views.tcl,4_views_TT,FLOW_CORNER=TT)
 	$(call stage,pcs_lane_pair,$(PAIR_BUILD),pair_views.tcl,4_views_SS,FLOW_CORNER=SS)
@@ -170,7 +174,7 @@ check-floorplan-case:
 	@echo "floorplan check rejects the bad case: $$(grep -c '^FAIL' $(FLOW_BUILD_ROOT)/floorplan_case.log) targets missed"
 
 .PHONY: top-synth top-floorplan top-taps top-pdn top-scan top-global-place top-stitch top-place top-check
-.PHONY: top-cts top-repair top-grt top-route top-final top-gds
+.PHONY: top-cts top-repair top-grt top-route top-eco top-final top-gds
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
 top-taps: $(TOP_BUILD)/2_2_taps.odb
@@ -183,6 +187,7 @@ top-cts: $(TOP_BUILD)/4_1_cts.odb
 top-repair: $(TOP_BUILD)/4_2_repair.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -215,7 +220,7 @@ $(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/3_1_global_place.odb $(call hashe
 $(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(call hashed,$(FLOW_REPO)/flow/tcl/place.tcl) $(call hashed,$(FLOW_REPO)/flow/tcl/top_latency.tcl)
 	$(call stage,threadfin_pcs,$(TOP_BUILD),place.tcl,3_3_place)
 
-$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_place.odb $(call hashed,$(FLOW_REPO)/flow/tcl/top_cts.tcl) $(call hashed,$(FLOW_REPO)/flow/tcl/parasitics.tcl)
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_place.odb $(call hashed,$(FLOW_REPO)/flow/tcl/top_cts.tcl $(FLOW_REPO)/flow/tcl/clock_offset.tcl) $(call hashed,$(FLOW_REPO)/flow/tcl/parasitics.tcl)
 	$(call stage,threadfin_pcs,$(TOP_BUILD),top_cts.tcl,4_1_cts)
 
 $(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_1_cts.odb $(call hashed,$(FLOW_REPO)/flow/tcl/cts_repair.tcl) $(call hashed,$(AFTER_CTS))
@@ -227,7 +232,10 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_repair.odb $(call hashed,$(FLOW_REPO)
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call hashed,$(FLOW_REPO)/flow/tcl/detail_route.tcl)
 	$(call stage,threadfin_pcs,$(TOP_BUILD),detail_route.tcl,5_2_route)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(call hashed,$(FLOW_REPO)/flow/tcl/final.tcl) $(call hashed,$(AFTER_CTS))
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call hashed,$(FLOW_REPO)/flow/tcl/eco.tcl) $(call hashed,$(FLOW_REPO)/flow/tcl/clock_offset.tcl) $(PAIR_VIEWS)
+	$(call stage,threadfin_pcs,$(TOP_BUILD),eco.tcl,5_3_eco)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(call hashed,$(FLOW_REPO)/flow/tcl/final.tcl) $(call hashed,$(AFTER_CTS))
 	$(call stage,threadfin_pcs,$(TOP_BUILD),final.tcl,6_final)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(PAIR_BUILD)/6_final.gds

@@ -19,49 +19,86 @@ foreach pin [all_registers -clock_pins] {
   dict set arrival $register [expr {($late + $early) / 2.0}]
 }
 
-# Registers joined to a pin through buffers and inverters on one side of the edge, towards its
-# loads or back to its driver.
-proc registers_at {start forward side} {
-  set found {}
+# Registers joined to a pin on one side of the edge, towards its loads or back to its driver,
+# with the top-level ports reached and the cells where the search stopped. The path may pass
+# buffers, inverters and at most one reset gate.
+proc edge_ends {start forward side {gates 1}} {
+  set registers {}
+  set ports {}
+  set stops {}
   set seen {}
-  set queue [list $start]
+  set queue [list [list $start $gates]]
   while {[llength $queue]} {
-    set queue [lassign $queue pin]
+    set queue [lassign $queue item]
+    lassign $item pin gates_left
     set pins [$pin connected_pin_iterator]
     while {[$pins has_next]} {
       set other [$pins next]
+      if {[$other is_top_level_port]} {
+        if {$side eq "spine"} {
+          lappend ports [get_full_name $other]
+        }
+        continue
+      }
       if {![$other is_leaf] || ($forward ? ![$other is_load] : ![$other is_driver])} continue
       set name [get_full_name $other]
       if {[region_of $name] ne $side || [dict exists $::register_clock $name]} continue
       set cell [$other instance]
       set cell_name [get_full_name $cell]
       if {[dict exists $::arrival $cell_name]} {
-        lappend found $cell_name
+        lappend registers $cell_name
         continue
       }
-      set master [$cell liberty_cell]
-      if {$master eq "NULL" || !([$master is_buffer] || [$master is_inverter]) || [dict exists $seen $cell_name]} continue
+      if {[dict exists $seen $cell_name]} continue
       dict set seen $cell_name 1
-      lappend queue {*}[get_pins -of_objects $cell -filter "direction == [expr {$forward ? "output" : "input"}]"]
+      set master [$cell liberty_cell]
+      if {$master ne "NULL" && ([$master is_buffer] || [$master is_inverter])} {
+        foreach next [get_pins -of_objects $cell -filter "direction == [expr {$forward ? "output" : "input"}]"] {
+          lappend queue [list $next $gates_left]
+        }
+      } elseif {$gates_left && [llength [set next [through_reset_gate $cell $other $forward]]]} {
+        lappend queue [list $next [expr {$gates_left - 1}]]
+      } else {
+        lappend stops $cell_name
+      }
     }
     $pins finish
   }
-  return [lsort -unique $found]
+  return [list [lsort -unique $registers] [lsort -unique $ports] [lsort -unique $stops]]
 }
 
-# Clocks and case analysis are marked on leaf pins only, so a partition pin is judged by the
-# driver of its net.
-proc clock_or_constant {port} {
-  set pins [$port connected_pin_iterator]
-  set found 0
-  while {[$pins has_next]} {
-    set other [$pins next]
-    if {[$other is_leaf] && [$other is_driver]} {
-      set found [expr {[sta::is_clock $other] || [sta::pin_sim_logic_value $other] in {0 1}}]
-    }
+# A station registers sts_* and reg_rvalid with a synchronous reset, which synthesis maps to a
+# two-input gate in front of the flop, so these crossings reach their register through it. We
+# pass a gate of two inputs and one output only where its other input comes, through buffers and
+# inverters alone, from the registers that drive the partitions' rst_n. Any other logic on a
+# crossing still ends the search, because every crossing should be register to register.
+proc reset_net {pin} {
+  lassign [edge_ends $pin 0 spine 0] registers ports stops
+  return [expr {[llength $registers] && ![llength $ports] && ![llength $stops]
+    && [llength [lmap register $registers {expr {$register in $::reset_registers ? [continue] : $register}}]] == 0}]
+}
+
+proc through_reset_gate {cell arrived forward} {
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength $inputs] != 2 || [llength $outputs] != 1} {
+    return {}
   }
-  $pins finish
-  return $found
+  if {$forward} {
+    set other [lmap pin $inputs {expr {[get_full_name $pin] eq [get_full_name $arrived] ? [continue] : $pin}}]
+    return [expr {[llength $other] == 1 && [reset_net [lindex $other 0]] ? [lindex $outputs 0] : {}}]
+  }
+  set data [lmap pin $inputs {expr {[reset_net $pin] ? [continue] : $pin}}]
+  return [expr {[llength $data] == 1 ? [lindex $data 0] : {}}]
+}
+
+set reset_registers {}
+foreach instance $instances {
+  lappend reset_registers {*}[lindex [edge_ends [get_pins $instance/rst_n] 0 spine 0] 0]
+}
+set reset_registers [lsort -unique $reset_registers]
+if {![llength $reset_registers]} {
+  error "no register drives the partitions' rst_n"
 }
 
 # arrival at the first cell inside a partition's clock pin
@@ -78,10 +115,6 @@ proc clock_pin_arrival {instance} {
   return [mean $times]
 }
 
-proc mean {values} {
-  return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}]
-}
-
 # insertion delay of each region
 set by_region {}
 dict for {register time} $arrival {
@@ -91,18 +124,26 @@ set spine_mean [mean [dict get $by_region spine]]
 skew_note [format "insertion delay %s spine: %.1f ps over %d registers" $corner $spine_mean [llength [dict get $by_region spine]]]
 
 # crossings of each partition copy
+# A port without a register pair is allowed only where the top side ends at a top-level port or
+# has no load at all.
 set skew_verdict PASS
+puts $skew_file "reset registers: [join $reset_registers {, }]"
 foreach instance $instances {
   set inner {}
   set outer {}
   set crossings 0
   set worst 0.0
   set worst_pair {}
+  set ports 0
+  set at_top_ports 0
+  set unloaded 0
+  set unpaired {}
   foreach port [get_pins $instance/*] {
     if {[clock_or_constant $port]} continue
+    incr ports
     set input [expr {[get_property $port direction] eq "input"}]
-    set inside [registers_at $port $input $instance]
-    set outside [registers_at $port [expr {!$input}] spine]
+    set inside [lindex [edge_ends $port $input $instance] 0]
+    lassign [edge_ends $port [expr {!$input}] spine] outside top_ports stops
     lappend inner {*}$inside
     lappend outer {*}$outside
     set port_worst {}
@@ -119,8 +160,21 @@ foreach instance $instances {
         }
       }
     }
+    set remark ""
+    if {![llength $port_worst]} {
+      if {[llength $inside] && ![llength $outside] && [llength $top_ports] && ![llength $stops]} {
+        incr at_top_ports
+        set remark "top-level port [lindex $top_ports 0]"
+      } elseif {[llength $inside] && ![llength $outside] && ![llength $top_ports] && ![llength $stops]} {
+        incr unloaded
+        set remark "no load in the top"
+      } else {
+        lappend unpaired [get_full_name $port]
+        set remark "unpaired[expr {[llength $stops] ? ", stops at [lindex $stops 0]" : ""}]"
+      }
+    }
     puts $skew_file [format "  %-28s %2d inside %2d in the spine %s" [get_full_name $port] [llength $inside] [llength $outside] \
-      [expr {[llength $port_worst] ? [format "%+.1f ps" $port_worst] : ""}]]
+      [expr {[llength $port_worst] ? [format "%+.1f ps" $port_worst] : $remark}]]
   }
   set inner [lsort -unique $inner]
   set outer [lsort -unique $outer]
@@ -130,17 +184,23 @@ foreach instance $instances {
     $corner $instance [mean [dict get $by_region $instance]] [llength [dict get $by_region $instance]] \
     [clock_pin_arrival $instance] $inner_mean [llength $inner] $outer_mean [llength $outer]]
 
+  set without [expr {$at_top_ports + $unloaded + [llength $unpaired]}]
+  set ports_detail [format "%d of %d ports without a pair (%d at top-level ports, %d without a load in the top, %d unpaired)" \
+    $without $ports $at_top_ports $unloaded [llength $unpaired]]
   if {!$crossings} {
     set result FAIL
-    set detail "no register pair found across the edge"
+    set detail "no register pair found across the edge; $ports_detail"
   } else {
-    set result [expr {abs($worst) <= $skew_limit ? "PASS" : "FAIL"}]
-    set detail [format "worst skew %+.1f ps (limit %s ps, partition side later when positive) between %s and %s, over %d register pairs" \
-      $worst $skew_limit {*}$worst_pair $crossings]
+    set result [expr {abs($worst) <= $skew_limit && ![llength $unpaired] ? "PASS" : "FAIL"}]
+    set detail [format "worst skew %+.1f ps (limit %s ps, partition side later when positive) between %s and %s, over %d register pairs; %s" \
+      $worst $skew_limit {*}$worst_pair $crossings $ports_detail]
   }
   if {$result ne "PASS"} {
     set skew_verdict FAIL
   }
   skew_note "SKEW $result $instance $corner: $detail"
+  foreach name $unpaired {
+    skew_note "  $name: no register pair"
+  }
 }
 close $skew_file

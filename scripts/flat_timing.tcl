@@ -19,6 +19,7 @@ set top_spef [path TOP_SPEF build/signoff/threadfin_pcs/parasitics/$corner.spef]
 set out [path FLAT_OUT build/flat]
 set instances [setting FLAT_INSTANCES {u_pair0 u_pair1 u_pair2 u_pair3}]
 set max_unannotated [setting FLAT_MAX_UNANNOTATED 10]
+set pair_budget [path FLAT_BUDGET flow/pcs_lane_pair/pcs_lane_pair.budget.toml]
 set run ${mode}_$corner
 
 file mkdir $out
@@ -41,6 +42,103 @@ proc region_of {name} {
   return [expr {$head in $::instances ? $head : "spine"}]
 }
 
+proc mean {values} {
+  return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}]
+}
+
+# Clocks and case analysis are marked on leaf pins only, so a partition pin is judged by the
+# driver of its net.
+proc clock_or_constant {port} {
+  set pins [$port connected_pin_iterator]
+  set found 0
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_leaf] && [$other is_driver]} {
+      set found [expr {[sta::is_clock $other] || [sta::pin_sim_logic_value $other] in {0 1}}]
+    }
+  }
+  $pins finish
+  return $found
+}
+
+# Budget files use a small part of TOML: [[timing.port]] tables whose values are strings,
+# numbers and one-line arrays. Every other line is an error, never skipped.
+proc read_budget {file} {
+  set kinds {name text modes modes input_ns range output_ns range driver text load_ff number}
+  set number {[-+]?[0-9]+(?:\.[0-9]+)?}
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+
+  set entries {}
+  set entry {}
+  set count 0
+  foreach line $lines {
+    incr count
+    regsub {^((?:[^"#]|"[^"]*")*)#.*$} $line {\1} text
+    set text [string trim $text]
+    if {$text eq ""} continue
+    if {$text eq {[[timing.port]]}} {
+      if {[dict size $entry]} {
+        lappend entries $entry
+      }
+      set entry [dict create line $count]
+      continue
+    }
+    if {![dict size $entry] || ![regexp {^(\w+)\s*=\s*(.*)$} $text -> key value] || ![dict exists $kinds $key]} {
+      error "line $count is not understood: $text"
+    }
+    if {[dict exists $entry $key]} {
+      error "line $count sets $key again"
+    }
+    set parsed $value
+    switch [dict get $kinds $key] {
+      text {
+        set ok [regexp {^"([^"\\]*)"$} $value -> parsed]
+      }
+      number {
+        set ok [regexp "^$number\$" $value]
+      }
+      range {
+        set ok [expr {[regexp "^\\\[\\s*($number)\\s*,\\s*($number)\\s*\\\]\$" $value -> low high] && $low <= $high}]
+        if {$ok} {
+          set parsed [list $low $high]
+        }
+      }
+      modes {
+        set ok [regexp {^\[\s*"[^"]*"(\s*,\s*"[^"]*")*\s*\]$} $value]
+        set parsed [lmap {- mode} [regexp -all -inline {"([^"]*)"} $value] {set mode}]
+        foreach mode $parsed {
+          set ok [expr {$ok && $mode in {func shift}}]
+        }
+      }
+    }
+    if {!$ok} {
+      error "line $count is not understood: $text"
+    }
+    dict set entry $key $parsed
+  }
+  if {[dict size $entry]} {
+    lappend entries $entry
+  }
+
+  # An entry without modes holds in both, as in sign-off.
+  set result {}
+  foreach entry $entries {
+    if {![dict exists $entry name]} {
+      error "the entry of line [dict get $entry line] has no name"
+    }
+    if {![dict exists $entry modes]} {
+      dict set entry modes {func shift}
+    }
+    lappend result $entry
+  }
+  if {![llength $result]} {
+    error "no \[\[timing.port\]\] entry"
+  }
+  return $result
+}
+
 # A Tcl error anywhere below is a failed run, never a skipped one.
 if {[catch {
 
@@ -51,10 +149,13 @@ if {$corner ni {SS FF}} {
 if {$mode ni {func shift}} {
   fail "mode must be func or shift, not $mode"
 }
-foreach file [list $pair_netlist $top_netlist $pair_spef $top_spef] {
+foreach file [list $pair_netlist $top_netlist $pair_spef $top_spef $pair_budget] {
   if {![file isfile $file] || [file size $file] == 0} {
     fail "missing $file"
   }
+}
+if {[catch {read_budget $pair_budget} budget_entries]} {
+  fail "$pair_budget: $budget_entries"
 }
 foreach {file design} [list $pair_spef pcs_lane_pair $top_spef threadfin_pcs] {
   set stream [open $file]
@@ -73,11 +174,13 @@ set lib_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
 set lib_copies [file join $out work $run]
 file mkdir $lib_copies
 suppress_msg 1212
+set liberty_files {}
 foreach vt {LVT RVT SLVT} {
-  read_liberty [file join $lib_dir asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz]
-  read_liberty [file join $lib_dir asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
-  read_liberty [file join $lib_dir asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz]
-  read_liberty [file join $lib_dir asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz]
+  foreach name [list AO_${vt}_${corner}_nldm_211120 INVBUF_${vt}_${corner}_nldm_220122 \
+                  OA_${vt}_${corner}_nldm_211120 SIMPLE_${vt}_${corner}_nldm_211120] {
+    lappend liberty_files [file join $lib_dir asap7sc7p5t_$name.lib.gz]
+    read_liberty [lindex $liberty_files end]
+  }
 
   set name asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   set stream [open [file join $lib_dir $name]]
@@ -88,7 +191,8 @@ foreach vt {LVT RVT SLVT} {
   close $stream
   read_liberty [file join $lib_copies $name]
 }
-read_liberty [file join $lib_dir fakeregfile_128x64.lib]
+set sram_cell fakeregfile_128x64
+read_liberty [file join $lib_dir $sram_cell.lib]
 
 # netlists
 read_verilog $pair_netlist
@@ -107,11 +211,41 @@ if {$copies ne [lsort $instances]} {
 }
 
 # parasitics
+# Read with -path, OpenSTA drops every coupling capacitor with a partition port at one end, a few
+# fF on some port nets, and says nothing. The partition's SPEF is therefore read from a run-time
+# copy in which each such capacitor is grounded at its end on the net, as OpenSTA grounds the rest.
+set pair_copy [file join $lib_copies [file tail $pair_spef]]
+set stream [open $pair_spef]
+set copy [open $pair_copy w]
+set section {}
+while {[gets $stream line] >= 0} {
+  if {[string index $line 0] eq "*"} {
+    set section [lindex [split $line] 0]
+    if {$section eq "*D_NET"} {
+      set ports {}
+    } elseif {$section eq "*P"} {
+      dict set ports [lindex [split $line] 1] 1
+      set section *CONN
+    } elseif {$section eq "*I"} {
+      set section *CONN
+    }
+  } elseif {$section eq "*CAP" && [llength [set words [regexp -all -inline {\S+} $line]]] == 4} {
+    lassign $words id from to value
+    if {[string first : $from] < 0 || [string first : $to] < 0} {
+      set end [expr {[dict exists $ports $from] || ([string first : $to] < 0 && ![dict exists $ports $to]) ? $from : $to}]
+      set line "$id $end $value"
+    }
+  }
+  puts $copy $line
+}
+close $stream
+close $copy
+
 # The top's SPEF must be read before the partitions'. In the other order OpenSTA keeps no wire
 # on the nets that cross a partition edge, and it says nothing about it.
 read_spef $top_spef
 foreach instance $instances {
-  read_spef -path $instance $pair_spef
+  read_spef -path $instance $pair_copy
 }
 
 # constraints
@@ -121,13 +255,13 @@ source [file join $root flow threadfin_pcs threadfin_pcs.sdc]
 
 # The SRAMs sit inside the partitions, where the partition's SDC gives their typical-only view
 # 10% of derate. The top's SDC has no such line, so we add it here.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_cell]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_cell]
 
 # The SDC's port loads are timed only once the SPEF is read again, as in sign-off.
 read_spef $top_spef
 foreach instance $instances {
-  read_spef -path $instance $pair_spef
+  read_spef -path $instance $pair_copy
 }
 
 # annotation
@@ -269,12 +403,19 @@ if {[setting FLAT_SKEW 0] && [catch {source [file join $root scripts boundary_sk
   note "SKEW FAIL $corner: Tcl error: [lindex [split $message \n] 0]"
 }
 
+# partition port budgets, in every mode
+set budget_verdict FAIL
+if {[catch {source [file join $root scripts budget_check.tcl]} message]} {
+  puts stderr $::errorInfo
+  note "BUDGET FAIL $mode $corner: Tcl error: [lindex [split $message \n] 0]"
+}
+
 } message]} {
   puts stderr $::errorInfo
   fail "Tcl error: [lindex [split $message \n] 0]"
 }
 
 close $summary
-if {$verdict ne "PASS" || $skew_verdict ne "PASS"} {
+if {$verdict ne "PASS" || $skew_verdict ne "PASS" || $budget_verdict ne "PASS"} {
   exit 1
 }

@@ -5,7 +5,7 @@ set build $::env(FLOW_BUILD)
 set corners {SS FF}
 source [file join $repo flow $::env(FLOW_LEVEL) settings.tcl]
 source [file join $repo flow tcl libs.tcl]
-read_db [file join $build 5_2_route.odb]
+read_db [file join $build 5_3_eco.odb]
 
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires. Each
 # threshold voltage has its own, as the placer matches the implant of the neighbours.

@@ -15,6 +15,14 @@ set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
+# At the top, M5 to M7 carry little but the via stacks and straight runs of the crossings over
+# the inner partitions. With a quarter of their capacity held back, about half of the crossings
+# found no way up at the spine's edge and went round the inner partition through the strips on
+# M2 and M3; at full capacity four in five ran straight over it in the M6 band.
+if {$top_level} {
+  set_global_routing_layer_adjustment M5-$max_layer 0.0
+}
+
 set reports [file join $build reports]
 file mkdir $reports
 pin_access

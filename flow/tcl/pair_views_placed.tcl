@@ -26,6 +26,11 @@ set views [file join $build views]
 file mkdir $views
 write_timing_model -library_name ${design}_$corner [file join $views ${design}_$corner.lib]
 
+# The port registers' clock is read after the model is written, since a timing update ahead of
+# write_timing_model changed its clock-to-output arcs by up to 27 ps.
+source [file join $repo flow tcl edge_registers.tcl]
+write_edge_arrivals [file join $views ${design}_$corner.edge]
+
 if {$corner ne "SS"} {
   exit
 }

@@ -79,15 +79,9 @@ foreach {inst x input} [list $inner_west [expr {$west_edge + $step}] $west $oute
   [$inst findITerm clk] connect $net
 }
 
-# partition insertion delay at each corner, midway between its shortest and longest clock path
-foreach corner $corners {
-  set file [open [file join $pair_views pcs_lane_pair_$corner.lib]]
-  set text [read $file]
-  close $file
-  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text -> early
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text -> late
-  dict set insertion $corner [expr {($early + $late) / 2.0}]
-}
+# clock arrival at each partition's port registers behind its clock pin
+source [file join $repo flow tcl clock_offset.tcl]
+set edges [read_edge_arrivals $pair_views $corners]
 
 # Arrivals are compared without derates, because the mean arrival lies midway between early and
 # late.
@@ -126,26 +120,14 @@ proc delay_ahead {inst measure} {
   return $added
 }
 
-# Each partition's registers against its own station's registers, the partition side later when
-# positive, at SS and at FF. The stations are the spine's registers on the partition's ports.
-# Routing and extraction put every partition's edge registers 11 to 19 ps (SS) and 7 to 15 ps (FF)
-# later against its station than this placement estimate did, so the estimate is offset by that
-# much, which centers each edge's skew on zero.
-set station_bias {14.0 11.0}
+# Each partition's registers against its own station's registers. The placement estimate puts
+# the spine's registers later than extraction will, so the tree aims each partition a few ps
+# early, and the ECO stage centres every edge again on the extracted parasitics.
+set station_bias {5.0 5.0}
 proc station_offset {index} {
-  global insertion station_bias
+  global edges station_bias
   estimate_parasitics -placement
-  set late 0.0
-  set early 0.0
-  set registers [get_pins -hierarchical u_station$index/*/CLK]
-  foreach pin $registers {
-    set late [expr {$late + [get_property $pin arrival_max_rise]}]
-    set early [expr {$early + [get_property $pin arrival_min_rise]}]
-  }
-  set pin [get_pins u_pair$index/clk]
-  lassign $station_bias slow fast
-  return [list [expr {[get_property $pin arrival_max_rise] + [dict get $insertion SS] - $late / [llength $registers] + $slow}] \
-    [expr {[get_property $pin arrival_min_rise] + [dict get $insertion FF] - $early / [llength $registers] + $fast}]]
+  return [lmap offset [partition_centre $index $edges] bias $station_bias {expr {$offset + $bias}}]
 }
 
 # the latest partition against its station, which the spine's registers are delayed to meet
@@ -199,26 +181,166 @@ foreach net [$block getNets] {
 }
 puts "cts: $fixed clock buffers and gates fixed in place"
 
-# Every output of an outer partition gets a buffer in the channel beside its pin. The partition's
-# drivers are sized for the 10 fF load of its budget, and left alone they drove the crossing to a
-# buffer near the crossbar, up to 145 um away, with 505 ps of slew.
+# Every partition pin gets a buffer beside it, so that the pin sees the transition and load of
+# the partition's budget (a BUFx4 driver and 10 fF). An outer partition's buffers stand in the
+# channel, and the crossing over the inner partition between them and the spine is left to
+# repair, as it was when only outputs were buffered. A second planned buffer at the spine's end
+# of each crossing, kept from repair, left a third of them routed round the inner partition
+# through the strips with up to 480 ps of slew. Placement's repair left buffers on some
+# of these nets, several of them in the channels, so a net is judged at the far end of its
+# buffers: the registers, gates or ports beyond them. A net to the spine loses its old buffers
+# first, and a net to a top-level port (PHY, scan) keeps its port buffer.
+proc far_end {iterm} {
+  set buffers {}
+  set inverters {}
+  set ends {}
+  set ports {}
+  set forward [$iterm isOutputSignal]
+  set queue [list [$iterm getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst eq [$iterm getInst] || [$other isOutputSignal] == $forward} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {([string match BUF* $master] || [string match INV* $master]) && ![string match clkbuf* [$inst getName]]} {
+        lappend [expr {[string match BUF* $master] ? "buffers" : "inverters"}] [$inst getName]
+        lappend queue [[$inst findITerm [expr {$forward ? "Y" : "A"}]] getNet]
+      } else {
+        lappend ends [lindex [$other getAvgXY] 1]
+      }
+    }
+  }
+  return [list $buffers $inverters $ends $ports]
+}
+
+# a pin's name for get_pins
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc buffer_ahead {pin x y {cell BUFx4_ASAP7_75t_L}} {
+  global dbu
+  set pins [get_pins $pin]
+  if {![llength $pins]} {
+    error "cts: no pin $pin"
+  }
+  insert_buffer -load_pins $pins -buffer_cell $cell \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name chanbuf -net_name chanbuf_net
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 set step [expr {round(1.5 * $dbu)}]
-set added 0
-foreach {name direction} {u_pair0 1 u_pair3 -1} {
+set crossings 0
+set removed 0
+set moved 0
+foreach {name direction spine_edge outer} [list u_pair0 1 $west_edge 1 u_pair1 1 $west_edge 0 \
+    u_pair2 -1 $east_edge 0 u_pair3 -1 $east_edge 1] {
   set inst [$block findInst $name]
+  set spine_x [expr {$spine_edge + $direction * $step}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
+    lassign [far_end $iterm] buffers inverters ends ports
+    set to_spine [llength [lmap x $ends {expr {$direction * $x > $direction * $spine_edge ? 1 : [continue]}}]]
+    if {!$to_spine && ![llength $ports]} {
+      continue
+    }
+
+    # A station drives its pin through the inverter behind its flop's QN, which placement may have
+    # put beside the partition. It goes back into the spine, so that the crossing starts there.
+    foreach name $inverters {
+      set inverter [$block findInst $name]
+      lassign [$inverter getLocation] x y
+      if {$to_spine && $direction * $x < $direction * $spine_edge} {
+        $inverter setLocation $spine_x $y
+        incr moved
+      }
+    }
+    # remove_buffers with no name, or one that is gone, strips every buffer in the design. Port
+    # buffers stay.
+    set buffers [lmap name [lsort -unique $buffers] {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
+    if {$to_spine && [llength $buffers]} {
+      remove_buffers {*}$buffers
+      incr removed [llength $buffers]
+      set net [$iterm getNet]
+    }
+
+    # A PHY pin's buffer stands below it in the south strip, in RVT: the PHY words reach the
+    # partition straight from their port buffers, too early for the hold side of its budget.
     lassign [$iterm getAvgXY] found x y
-    set x [expr {$x + $direction * $step}]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name chanbuf -net_name chanbuf_net
-    incr added
+    set south [expr {$y <= [[$inst getBBox] yMin] + $step}]
+    set pin_x [expr {$south ? $x : $x + $direction * $step}]
+    set pin_y [expr {$south ? [[$inst getBBox] yMin] - $step : $y}]
+    set pin_cell [expr {$south ? "BUFx4_ASAP7_75t_R" : "BUFx4_ASAP7_75t_L"}]
+    set pin [pin_name $iterm]
+    if {[$iterm isOutputSignal]} {
+      # The buffer nearest the loads goes in first, ahead of all of them.
+      set loads {}
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} {
+          lappend loads [pin_name $other]
+        }
+      }
+      if {![llength $loads]} {
+        continue
+      }
+      # one name at a time, since get_pins reads a list of escaped names as one pattern
+      set pins [concat {*}[lmap load $loads {get_pins -quiet $load}]]
+      if {[llength $pins] != [llength $loads]} {
+        error "cts: [llength $pins] of the loads $loads found"
+      }
+      insert_buffer -load_pins $pins -buffer_cell $pin_cell \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name chanbuf -net_name chanbuf_net
+    } else {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      buffer_ahead $pin $pin_x $pin_y $pin_cell
+    }
+    incr crossings
   }
 }
-puts "cts: $added outputs of the outer partitions buffered in the channels"
+puts "cts: $crossings partition pins buffered, $removed earlier buffers removed, $moved inverters moved into the spine"
+
+# The net from each planned buffer into its partition pin is left alone by repair, so that the
+# pin keeps the driver of its budget. The buffers themselves stay free, since repair fails on a
+# dont-touch load of a net that it buffers.
+set kept 0
+foreach inst [$block getInsts] {
+  if {![string match *chanbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set planned 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      set planned 0
+    }
+  }
+  if {$planned} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+puts "cts: $kept nets into partition pins kept from repair"
 detailed_placement
 check_placement -verbose
 

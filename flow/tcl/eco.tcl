@@ -1,0 +1,340 @@
+# ECO on the routed database: partition clock centring, and the last slew, capacitance, setup
+# and hold misses, on extracted parasitics
+
+set repo $::env(FLOW_REPO)
+set build $::env(FLOW_BUILD)
+set corners {SS FF}
+source [file join $repo flow $::env(FLOW_LEVEL) settings.tcl]
+source [file join $repo flow tcl libs.tcl]
+read_db [file join $build 5_2_route.odb]
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc [file join $repo flow $design $design.sdc]
+source [file join $repo flow tcl parasitics.tcl]
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports [file join $build reports]
+file mkdir $reports
+set record [open [file join $reports 5_3_eco.txt] w]
+
+proc record {line} {
+  puts $line
+  puts $::record $line
+  flush $::record
+}
+
+# Extraction as in the final stage. Sign-off holds scan_en by case analysis in each mode, and
+# the flow leaves it free, so both modes' paths are seen here at once.
+proc extract {name} {
+  global build corners platform
+  extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+  set spef [file join $build 5_3_eco_$name.spef]
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc misses {when} {
+  global corners
+  set found 0
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    record [format "eco %s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $when $corner $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+      set found 1
+    }
+  }
+  set report [file join $::reports 5_3_eco_${when}_electrical.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set stream [open $report]
+  set electrical [regexp -all -line {\(VIOLATED\)$} [read $stream]]
+  close $stream
+  record "eco $when: $electrical slew, capacitance and fanout violations"
+  return [expr {$found || $electrical}]
+}
+
+proc instance_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# derates off for clock arrivals, whose early and late edges are compared without them, and on
+# again from the SDC
+proc derates {on} {
+  global repo design
+  if {!$on} {
+    unset_timing_derate
+    return
+  }
+  set file [open [file join $repo flow $design $design.sdc]]
+  foreach line [split [read $file] "\n"] {
+    if {[string match set_timing_derate* $line]} {
+      eval $line
+    }
+  }
+  close $file
+}
+
+extract before
+set found [misses before]
+set before [instance_masters]
+
+# The top's tree aimed each partition at its stations on placement estimates. Here each edge is
+# centred again on the extracted parasitics. A delay buffer (BUFx2, about 20 ps at SS) is taken
+# out of the partition's branch or added when that gains more than 5 ps, and the threshold
+# voltage of the branch's buffers is chosen, which moves the clock by a few ps and needs no new
+# wires. Everything is measured before global route's incremental mode starts, since a cell
+# that changes in that mode loses its nets' wires.
+proc flavours {inst} {
+  regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [[$inst getMaster] getName] -> stem vt
+  return [lmap vt {L R SL} {expr {"$stem$vt"}}]
+}
+
+# worst offset of a partition once the planned delay buffers are in
+proc worst_offset {index shift} {
+  global edges
+  return [tcl::mathfunc::max {*}[lmap centre [partition_centre $index $edges] delay $shift {expr {abs($centre + $delay)}}]]
+}
+
+set delay_buffers {}
+if {$top_level} {
+  source [file join $repo flow tcl clock_offset.tcl]
+  set edges [read_edge_arrivals $pair_views $corners]
+  derates 0
+  foreach index {0 1 2 3} {
+    set root [$block findInst clkbuf_u_pair$index]
+    set chain {}
+    set driver [[$root findITerm A] getNet]
+    while {1} {
+      set source {}
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [string match clkbuf_delay* [[$iterm getInst] getName]]} {
+          set source [$iterm getInst]
+        }
+      }
+      if {$source eq ""} {
+        break
+      }
+      lappend chain $source
+      set driver [[$source findITerm A] getNet]
+    }
+
+    # the delay of one buffer, from the branch's own chain or the one ahead of the spine's registers
+    set delay [lindex $chain 0]
+    foreach inst [$block getInsts] {
+      if {$delay eq "" && [string match clkbuf_delay* [$inst getName]]} {
+        set delay $inst
+      }
+    }
+    set input [get_pins [$delay getName]/A]
+    set output [get_pins [$delay getName]/Y]
+    set step [list [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}] \
+      [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]]
+    set best 0
+    set best_worst [worst_offset $index {0 0}]
+    for {set count -[llength $chain]} {$count <= 3} {incr count} {
+      set worst [worst_offset $index [lmap delay $step {expr {$count * $delay}}]]
+      if {$worst < $best_worst - 5.0} {
+        set best $count
+        set best_worst $worst
+      }
+    }
+    record [format "eco: u_pair%d centred at %+.1f ps (SS) and %+.1f ps (FF) on %d delay buffers of %.1f and %.1f ps; %+d buffers" \
+      $index {*}[partition_centre $index $edges] [llength $chain] {*}$step $best]
+    dict set delay_buffers $index [list $best $chain]
+
+    # Each buffer that stays takes the flavour that leaves the smallest worst offset, in two
+    # rounds. Flavours share a footprint and pins, so the wires stay as they are.
+    set shift [lmap delay $step {expr {$best * $delay}}]
+    set kept [concat [lrange $chain [expr {max(0, -$best)}] end] [list $root]]
+    foreach round {1 2} {
+      foreach buffer $kept {
+        set keep [[$buffer getMaster] getName]
+        set keep_worst [worst_offset $index $shift]
+        foreach flavour [flavours $buffer] {
+          replace_cell [$buffer getName] $flavour
+          set worst [worst_offset $index $shift]
+          if {$worst < $keep_worst - 0.1} {
+            set keep $flavour
+            set keep_worst $worst
+          }
+        }
+        replace_cell [$buffer getName] $keep
+      }
+    }
+    record [format "eco: u_pair%d to be centred at %+.1f ps (SS) and %+.1f ps (FF) with the flavours of %s" \
+      $index {*}[lmap centre [partition_centre $index $edges] delay $shift {expr {$centre + $delay}}] \
+      [join [lmap buffer $kept {string map {_ASAP7_75t_ _} [[$buffer getMaster] getName]}] ", "]]
+  }
+  derates 1
+}
+
+set moves [tcl::mathop::+ 0 {*}[lmap {index plan} $delay_buffers {expr {abs([lindex $plan 0])}}]]
+if {!$found && !$moves} {
+  record "eco: no wire changes"
+} else {
+  # Every cell stays where it is except new and resized ones, so that only their nets are
+  # routed again.
+  set rerouted {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+
+  dict for {index plan} $delay_buffers {
+    lassign $plan best chain
+    set root [$block findInst clkbuf_u_pair$index]
+    for {set n 0} {$n < -$best} {incr n} {
+      set buffer [lindex $chain $n]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      record "eco: removed [[$buffer getMaster] getName] [$buffer getName]"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      dict set rerouted [$input getName] 1
+    }
+    lassign [$root getLocation] x y
+    for {set n 0} {$n < $best} {incr n} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$root getName]/A] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_delay -net_name clknet_delay
+    }
+  }
+
+  # Margins are small here, since the parasitics are the extracted ones.
+  if {$found} {
+    repair_design -slew_margin 5 -cap_margin 5
+
+    # repair_design judges a routed net by its own estimate and can pass one that extraction
+    # shows over the slew limit, so each driver still over it gets the next larger drive of its kind.
+    set report [file join $reports 5_3_eco_slew.rpt]
+    report_check_types -max_slew -violators > $report
+    set file [open $report]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+      if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin_name]} {
+        continue
+      }
+      set pin [get_pins $pin_name]
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> kind drive suffix vt]} {
+        continue
+      }
+      set larger {}
+      foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+          if {[regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(\w+)$} [$candidate getName] -> other_kind other_drive other_suffix other_vt]
+              && $other_kind eq $kind && $other_vt eq $vt && $other_drive > $drive
+              && ($larger eq "" || $other_drive < [lindex $larger 0])} {
+            set larger [list $other_drive [$candidate getName]]
+          }
+        }
+      }
+      if {$larger ne ""} {
+        replace_cell [$inst getName] [lindex $larger 1]
+      }
+    }
+    repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
+    repair_timing -hold -hold_margin 5 -setup_margin 0
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+
+  # Every net on a new or resized cell loses its wires, and global route plans them again.
+  set after [instance_masters]
+  foreach name [dict keys $after] {
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set rerouted [$net getName] 1
+        }
+      }
+    }
+  }
+  foreach name [dict keys $rerouted] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  record "eco: [dict size $rerouted] nets routed again"
+  global_route -end_incremental -congestion_report_file [file join $reports 5_3_eco_congestion.rpt]
+  detailed_route -output_drc [file join $reports 5_3_eco_drc.rpt] -verbose 1
+}
+
+# what changed, cell by cell
+set after [instance_masters]
+set counts {added 0 resized 0 flavour 0 removed 0}
+dict for {name master} $after {
+  if {![dict exists $before $name]} {
+    dict incr counts added
+    record "eco: added $master $name"
+  } elseif {[dict get $before $name] ne $master} {
+    set old [dict get $before $name]
+    regsub {_(L|R|SL)$} $old {} old_stem
+    regsub {_(L|R|SL)$} $master {} new_stem
+    dict incr counts [expr {$old_stem eq $new_stem ? "flavour" : "resized"}]
+    record "eco: $name from $old to $master"
+  }
+}
+dict for {name master} $before {
+  if {![dict exists $after $name]} {
+    dict incr counts removed
+  }
+}
+record [format "eco: %d cells added, %d resized, %d of another threshold voltage, %d removed" \
+  {*}[dict values $counts]]
+
+# Every net with two pins or more must still have its wires.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    record "eco: [$net getName] has no wires"
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "eco: $unrouted nets without wires"
+}
+
+extract after
+if {[misses after]} {
+  record "eco: misses remain after the ECO"
+}
+if {$top_level} {
+  derates 0
+  foreach index {0 1 2 3} {
+    record [format "eco: u_pair%d centred at %+.1f ps (SS) and %+.1f ps (FF) after the ECO, pairs from %+.1f to %+.1f ps (SS) and %+.1f to %+.1f ps (FF)" \
+      $index {*}[partition_centre $index $edges] {*}[join [partition_offset $index $edges]]]
+  }
+}
+close $record
+write_db [file join $build 5_3_eco.odb]
