@@ -245,16 +245,20 @@ top-check: $(TOP_BUILD)/3_3_place.odb
 	cd $(FLOW_REPO) && CHECK_LEVEL=threadfin_pcs CHECK_DB=$< FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|Error|\[ERROR)|passed, ' ; exit $${PIPESTATUS[0]}
 
-# Hand-off views of both levels, gathered in build/views. The Liberty views of each level are
-# written one corner a session. The partition's abstract is the one that the top was built with,
-# which leaves the crossing band open on M6.
+# Hand-off views of both levels, their pin files and the flat timing summaries (make flat first),
+# gathered in build/views. The Liberty views of each level are written one corner a session. The
+# partition's abstract is the one that the top was built with, which leaves the crossing band
+# open on M6.
 VIEWS := $(FLOW_REPO)/build/views
 
 .PHONY: views top-handoff pair-handoff
-views: pair-handoff top-handoff $(PAIR_VIEWS)
+views: pair-handoff top-handoff $(PAIR_VIEWS) pin-file
 	mkdir -p $(VIEWS)/pcs_lane_pair $(VIEWS)/threadfin_pcs
 	cp $(PAIR_BUILD)/6_final.gds $(PAIR_BUILD)/6_final.v $(PAIR_BUILD)/6_final.spef $(PAIR_BUILD)/handoff/* \
-	  $(FLOW_REPO)/flow/pcs_lane_pair/pcs_lane_pair.budget.toml $(VIEWS)/pcs_lane_pair/
+	  $(FLOW_REPO)/flow/pcs_lane_pair/pcs_lane_pair.budget.toml $(REPORTS)/pcs_lane_pair.pins $(VIEWS)/pcs_lane_pair/
+	cp $(REPORTS)/threadfin_pcs.pins $(VIEWS)/threadfin_pcs/
+	mkdir -p $(VIEWS)/flat
+	cp $(FLOW_REPO)/build/flat/flat_*.txt $(FLOW_REPO)/build/flat/skew_*.txt $(VIEWS)/flat/
 	cp $(PAIR_VIEWS) $(VIEWS)/pcs_lane_pair/
 	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/handoff/* $(VIEWS)/threadfin_pcs/
 	cd $(VIEWS) && for level in pcs_lane_pair threadfin_pcs; do \

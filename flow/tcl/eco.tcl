@@ -38,25 +38,39 @@ proc extract {name} {
   }
 }
 
+# Misses as sign-off sees them: scan_en held at 0 (func) and at 1 (shift), where only hold
+# counts, since shift runs at 10 ns. The flow's own stages leave scan_en free, which mixes the
+# two modes' paths and shows hold misses that neither mode has.
 proc misses {when} {
   global corners
-  set found 0
-  foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
-    set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
-    record [format "eco %s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $when $corner $setup $hold]
-    if {$setup < 0 || $hold < 0} {
-      set found 1
+  set found {}
+  foreach mode {func shift} value {0 1} {
+    set_case_analysis $value [get_ports scan_en]
+    foreach corner $corners {
+      set scene [sta::find_scene $corner]
+      set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+      set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+      if {$mode eq "func"} {
+        record [format "eco %s %s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $when $mode $corner $setup $hold]
+      } else {
+        record [format "eco %s %s %s: worst hold slack %.1f ps" $when $mode $corner $hold]
+      }
+      if {($mode eq "func" && $setup < 0) || $hold < 0} {
+        lappend found $mode
+      }
     }
   }
+  unset_case_analysis [get_ports scan_en]
   set report [file join $::reports 5_3_eco_${when}_electrical.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
   set stream [open $report]
   set electrical [regexp -all -line {\(VIOLATED\)$} [read $stream]]
   close $stream
   record "eco $when: $electrical slew, capacitance and fanout violations"
-  return [expr {$found || $electrical}]
+  if {$electrical} {
+    lappend found electrical
+  }
+  return [lsort -unique $found]
 }
 
 proc instance_masters {} {
@@ -179,7 +193,7 @@ if {$top_level} {
 }
 
 set moves [tcl::mathop::+ 0 {*}[lmap {index plan} $delay_buffers {expr {abs([lindex $plan 0])}}]]
-if {!$found && !$moves} {
+if {![llength $found] && !$moves} {
   record "eco: no wire changes"
 } else {
   # Every cell stays where it is except new and resized ones, so that only their nets are
@@ -218,7 +232,7 @@ if {!$found && !$moves} {
   }
 
   # Margins are small here, since the parasitics are the extracted ones.
-  if {$found} {
+  if {[llength $found]} {
     repair_design -slew_margin 5 -cap_margin 5
 
     # repair_design judges a routed net by its own estimate and can pass one that extraction
@@ -255,8 +269,17 @@ if {!$found && !$moves} {
         replace_cell [$inst getName] [lindex $larger 1]
       }
     }
-    repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
-    repair_timing -hold -hold_margin 5 -setup_margin 0
+    foreach mode {func shift} value {0 1} {
+      if {$mode ni $found} {
+        continue
+      }
+      set_case_analysis $value [get_ports scan_en]
+      if {$mode eq "func"} {
+        repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
+      }
+      repair_timing -hold -hold_margin 5 -setup_margin 0
+      unset_case_analysis [get_ports scan_en]
+    }
   }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -278,14 +301,18 @@ if {!$found && !$moves} {
       }
     }
   }
-  foreach name [dict keys $rerouted] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  record "eco: [dict size $rerouted] nets changed"
+  global_route -end_incremental -congestion_report_file [file join $reports 5_3_eco_congestion.rpt]
+
+  # The detailed router takes a routed database as a whole: with only the changed nets' wires
+  # destroyed, it broke the connectivity of an untouched net at a top-level port
+  # (cfg_req_data[14]) and stopped. Every signal wire is destroyed instead, and every net is
+  # routed again from its guides.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  record "eco: [dict size $rerouted] nets routed again"
-  global_route -end_incremental -congestion_report_file [file join $reports 5_3_eco_congestion.rpt]
   detailed_route -output_drc [file join $reports 5_3_eco_drc.rpt] -verbose 1
 }
 
@@ -326,7 +353,7 @@ if {$unrouted} {
 }
 
 extract after
-if {[misses after]} {
+if {[llength [misses after]]} {
   record "eco: misses remain after the ECO"
 }
 if {$top_level} {
