@@ -352,6 +352,25 @@ if {$unrouted} {
   error "eco: $unrouted nets without wires"
 }
 
+# Extraction drops the detailed router's patches from the wires (min-area and end-of-line
+# fixes), so the database is written before it. When nothing was routed again, this session's
+# wires have been extracted already, and the threshold voltages go instead into a fresh copy of
+# the routed database, read without extraction.
+set eco_db [file join $build 5_3_eco.odb]
+if {![llength $found] && !$moves} {
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed [file join $build 5_2_route.odb]
+  set routed_block [[$routed getChip] getBlock]
+  dict for {name master} $after {
+    if {[dict get $before $name] ne $master} {
+      [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+    }
+  }
+  odb::write_db $routed $eco_db
+} else {
+  write_db $eco_db
+}
+
 extract after
 if {[llength [misses after]]} {
   record "eco: misses remain after the ECO"
@@ -364,4 +383,3 @@ if {$top_level} {
   }
 }
 close $record
-write_db [file join $build 5_3_eco.odb]
