@@ -5,7 +5,7 @@ Threadfin-PCS hand-off
 The hand-off views of both levels are built from the final databases by ``make views``, which writes them into ``build/views/pcs_lane_pair`` and ``build/views/threadfin_pcs``.
 ``build/`` is never committed, so none of these files is in the repository, and each one is rebuilt from the committed flow.
 ``make views`` first rebuilds any stage whose inputs have changed, which can mean the whole flow of both levels.
-The run column names the run whose layouts a view was built from.
+The run column names the run whose layouts a view was built from, and a dash marks a view that has not yet been built from a signed-off layout (none has, as of run r13).
 
 Each corner's Liberty view is written by ``flow/tcl/handoff.tcl`` in a session of its own, from the level's SDC without its driving cell, because ``write_timing_model`` would otherwise add the driver's delay to every arc.
 Each mode's SDC is written flat by the same script, so it stands without the budget files, and it keeps the drivers, the loads and the derates.

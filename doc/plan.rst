@@ -39,6 +39,12 @@ The sizing parameter is ``DESKEW_DEPTH``, the number of words used in each lane'
 It may be set from 72 to 128 and is never overridden at instantiation.
 It is 72 in this release, the value that brings the design nearest its planned size.
 
+The plan's size of about 111,000 cells as placed was an estimate.
+Counted as placed by ``scripts/cell_count.tcl`` (standard cells with taps, ties and buffers, without fill and other physical-only cells), run r13 holds 127,909 cells: 27,013 in each partition and 19,857 in the spine, with the 8 SRAMs besides.
+Sign-off's own count (``all_levels_cells``) gives 112,216 for the same layouts; it counts by a rule of its own, which this document does not restate.
+The planned size is therefore corrected to about 128,000 cells as placed, at ``DESKEW_DEPTH`` 72, and nothing is padded or cut to meet a number.
+SLVT cells are 26.0% of each partition, 26.5% of the spine's own cells and 26.1% of all levels as placed, against the limit of 32%.
+
 Protocols
 =========
 
@@ -437,14 +443,17 @@ The figures here are first estimates, taken at about 0.16 um² a cell (scan flop
      - flush against the partition's outer edge, stacked, pins facing the spine side, above the gearboxes
 
 At RTL freeze (commit ``671d0f6``) the partition's cells take 3,407 um² with every flop at the size of its scan twin, and its two SRAMs 562 um².
+Three faults found after the freeze changed the RTL by a few flops (design review V1 to V3), and the outline stayed as it was.
 At 52% utilization and about 1:1.6 this gives a partition outline of 69.120 × 110.160 um (52.1%), with the width a multiple of 0.432 um and the height a multiple of 2.16 um.
 The die is then 402.624 × 118.800 um (3.39:1), with channels of 10.368 um and a spine of 105.384 um.
 
 Inside a partition the data flows from the PHY pins on the south edge north through each lane's gearbox, past the descrambler to the SRAMs on the outer edge, and back as read data to the registers and pins on the spine-side edge.
 The spine holds the stations, the deskew controller and crossbar, and the merge registers along its north edge under the output pins.
 The channels carry soft placement blockages, so that global placement keeps logic out of them and repair can still put buffers there.
-Every partition pin that connects to the spine has a top buffer (BUFx4) beside it, so that the pin sees the driver and the 10 fF load that the partition's budget assumes.
-The buffers of the outer partitions stand in the channels, and each crossing gets a second buffer at its spine end, in both directions, so that no driver carries the wire across the inner partition together with the pin or the station.
+Every partition pin has a top buffer (BUFx4) beside it, so that the pin sees the driver and the 10 fF load that the partition's budget assumes, and the net between that buffer and the pin is kept from repair.
+The buffers of the outer partitions stand in the channels, and repair buffers the crossing between them and the spine.
+The PHY pins' buffers stand in the south strip and are RVT, because the PHY words come straight from their port buffers and would reach the partition earlier than the hold side of its budget allows.
+At the top, global route gives M5 to M7 their full capacity, since they carry little but the crossings' via stacks and straight runs. With a quarter held back, as on the lower layers, only about half of the crossings found a way up at the spine's edge, and the rest went round the inner partition through the strips on M2 and M3 (run r11).
 The configuration decoder sits at the north edge beside its pins.
 
 The platform's vertical tracks start a quarter pitch in, so a mirrored pin lands half a pitch off track, and no single origin can put M3, M5 and M7 on track after mirroring.

@@ -161,3 +161,53 @@ Area is the standard-cell area without the SRAMs.
      - as above
 
 The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ and `r04 <r04_mutants.rst>`_.
+   * - `r11 <r11_pin_buffers_and_eco.rst>`_
+     - ``671d0f6``
+     - ``threadfin_pcs``
+     - routed (from r10's placement, four times)
+     - +136.8 (flat, r11a)
+     - 0
+     - +28.1 (flat SS), +7.8 (flat FF)
+     - 0
+     - not judged
+     - —
+   * - `r12 <r12_make_signoff.rst>`_
+     - ``5091240``
+     - ``pcs_lane_pair``
+     - sign-off (routing broken by the ECO stage)
+     - +103.9
+     - 0
+     - +5.6
+     - 0
+     - routing, drc and lvs fail
+     - 3,546
+   * - `r12 <r12_make_signoff.rst>`_
+     - ``5091240``
+     - ``threadfin_pcs``
+     - sign-off stopped at 794 s
+     - slack check passed, no figure written
+     - 0
+     - slack check passed
+     - 0
+     - routing and lvs fail
+     - 2,480
+   * - `r13 <r12_make_signoff.rst>`_
+     - ``5091240``
+     - ``pcs_lane_pair``
+     - SIGNOFF PASS
+     - +103.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 3,546
+   * - `r13 <r12_make_signoff.rst>`_
+     - ``5091240``
+     - ``threadfin_pcs``
+     - SIGNOFF PASS
+     - +171.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 2,480

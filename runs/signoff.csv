@@ -1,31 +1,29 @@
 name,figure,value
-pcs_lane_pair,bench_latency_cycles,13
-pcs_lane_pair,bench_merged_bits_per_cycle,512
-pcs_lane_pair,bench_relock_cycles,201
-pcs_lane_pair,cell_area_um2,3547.42
+pcs_lane_pair,bench_read_bits_per_cycle,125.9
+pcs_lane_pair,cell_area_um2,3545.91
 pcs_lane_pair,core_area_um2,7614.26
 pcs_lane_pair,die_area_um2,7614.26
 pcs_lane_pair,excepted_endpoints,0
 pcs_lane_pair,exceptions,1
-pcs_lane_pair,hold_slack_ns,0.006039
+pcs_lane_pair,hold_slack_ns,0.005604
 pcs_lane_pair,period_ns,1
-pcs_lane_pair,power_mw,29.1168
-pcs_lane_pair,setup_slack_ns,0.133741
-pcs_lane_pair,synth_cells,27077
-pcs_lane_pair,timed_endpoints,10742
-pcs_lane_pair,wire_length_um,161104
+pcs_lane_pair,power_mw,30.0514
+pcs_lane_pair,setup_slack_ns,0.103892
+pcs_lane_pair,synth_cells,27221
+pcs_lane_pair,timed_endpoints,10766
+pcs_lane_pair,wire_length_um,161783
 threadfin_pcs,bench_latency_cycles,13
 threadfin_pcs,bench_merged_bits_per_cycle,512
 threadfin_pcs,bench_relock_cycles,201
-threadfin_pcs,cell_area_um2,2449.09
+threadfin_pcs,cell_area_um2,2479.59
 threadfin_pcs,core_area_um2,47831.7
 threadfin_pcs,die_area_um2,47831.7
 threadfin_pcs,excepted_endpoints,0
 threadfin_pcs,exceptions,1
-threadfin_pcs,hold_slack_ns,0.006598
+threadfin_pcs,hold_slack_ns,0.009688
 threadfin_pcs,period_ns,1
-threadfin_pcs,power_mw,129.927
-threadfin_pcs,setup_slack_ns,0.165008
-threadfin_pcs,synth_cells,15850
-threadfin_pcs,timed_endpoints,12938
-threadfin_pcs,wire_length_um,227567
+threadfin_pcs,power_mw,133.495
+threadfin_pcs,setup_slack_ns,0.171304
+threadfin_pcs,synth_cells,15889
+threadfin_pcs,timed_endpoints,12970
+threadfin_pcs,wire_length_um,205784
