@@ -111,5 +111,8 @@ The budget check fails, and its worst ports are in runs/r13_flat_timing.txt:
 Not run
 -------
 
-r12's own project scripts ran on layouts whose routing was broken, and its flat timing had no top parasitics, since the top's sign-off had been stopped. The scripts of r13 were run one by one on r13's databases with the commands that ``make signoff`` uses, not through ``make signoff``.
+``make signoff`` took 8,012 s in all and exited with an error.
+Its project scripts ran on r12's layouts: the floorplan checks, scan shift, the four-state reset check, the cell count and the pin file passed, flat timing passed with the same figures as r13 (the wires that the extraction dropped carry no timing), and the budget check failed as in r13.
+The IR sum failed with "no report at build/signoff/threadfin_pcs/report.json", since the top's sign-off had been stopped.
+The scripts of r13 were run one by one on r13's databases with the commands that ``make signoff`` uses, not through ``make signoff``.
 The hand-off views and ``signoff run --release`` were not run on r13.
