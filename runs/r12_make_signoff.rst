@@ -105,7 +105,7 @@ The project's scripts on r13's layouts: flat timing passes in all four sessions,
 The budget check fails, and its worst ports are in runs/r13_flat_timing.txt:
 
 - The PHY inputs now meet the hold side (early arrival +7.6 ps at worst, at FF), but the RVT buffer under each PHY pin costs about 20 ps at SS, and they arrive up to 18.9 ps later than the 480 ps of the budget (``u_pair0/phy_data[12]``).
-- Pin slews are 1 to 10 ps above what an ideal-input BUFx4_R gives for most pins, because the top's pin buffers get real input slews, and ``u_pair3/rst_n`` is 134 ps over, which has not been looked into.
+- Pin slews are 1 to 10 ps above what an ideal-input BUFx4_R gives for most pins, because the top's pin buffers get real input slews. ``rst_n`` of ``u_pair2`` and ``u_pair3`` (36 and 134 ps over) is driven by one repair buffer, 15 and 61 ps of wire away, instead of a planned pin buffer each; the cause is not yet found.
 
 
 Not run

@@ -48,7 +48,7 @@ IR-drop figures rest on the SRAMs' estimated 2.0 mW each and their typical-only 
 Closed in r13: both levels at SIGNOFF PASS, the partition's own bench at its ports (`pcs_lane_pair_tb`, 12 runs, every output in every cycle), three RTL faults that the benches found (design review V1 to V3), every partition pin buffered at the top, the edge clocks centred from the partition's views and again in the ECO stage on extracted parasitics, the ECO stage of both levels (`make pair-eco top-eco`), flat timing, boundary skew, IR sum, scan shift (2,521 partition and 12,657 top scan flops), the four-state reset check, the floorplan checks, the pin files and the cell counts.
 
 Open, with the misses listed in `signoff/pending`:
-- the partition budget check: the PHY inputs arrive up to 18.9 ps later at SS than the 480 ps of the partition's budget allows (the RVT buffer under each PHY pin, added for the hold side, costs about 20 ps), and the pins see slews up to 134 ps above those of an ideal-input BUFx4, the budget's driver (the top's pin buffers get real input slews; the worst, `u_pair3/rst_n`, is 134 ps over and not yet looked into);
+- the partition budget check: the PHY inputs arrive up to 18.9 ps later at SS than the 480 ps of the partition's budget allows (the RVT buffer under each PHY pin, added for the hold side, costs about 20 ps), and the pins see slews up to 134 ps above those of an ideal-input BUFx4, the budget's driver (the top's pin buffers get real input slews, 1 to 10 ps over; `rst_n` of `u_pair2` and `u_pair3`, 36 and 134 ps over, is driven by one repair buffer, 15 and 61 ps of wire away, instead of a planned pin buffer each, for a cause not yet found);
 - r13 is not a single `make signoff` run: r12 (`make signoff` at `30f089c`) wrote both levels' ECO databases after extraction, which broke their routing, and r13 repeated the ECO stage onward with the corrected stage on r12's routed databases. `make signoff` has to run once more from a clean checkout at the current commit.
 
 Noticed and left alone:
