@@ -115,4 +115,9 @@ Not run
 Its project scripts ran on r12's layouts: the floorplan checks, scan shift, the four-state reset check, the cell count and the pin file passed, flat timing passed with the same figures as r13 (the wires that the extraction dropped carry no timing), and the budget check failed as in r13.
 The IR sum failed with "no report at build/signoff/threadfin_pcs/report.json", since the top's sign-off had been stopped.
 The scripts of r13 were run one by one on r13's databases with the commands that ``make signoff`` uses, not through ``make signoff``.
-The hand-off views and ``signoff run --release`` were not run on r13.
+The hand-off views of both levels were then built from r13's final databases with the stage commands of ``make views`` (runs/r13_views.txt), and ``signoff run --release`` judged both levels on r13's layouts at commit ``7a02916``::
+
+  SIGNOFF PASS pcs_lane_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS threadfin_pcs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars of the command pass, but the project's budget check does not, so neither r13 nor this release run signs the design off.

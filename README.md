@@ -6,7 +6,7 @@ It is built as four identical hardened lane-pair partitions (`pcs_lane_pair`, tw
 
 ![Routed top level (run r13): the four partitions as solid black boxes on the south edge, and the top's own wiring on M1 (grey), M4 (blue) and M5 (orange); the crossings over the inner partitions run on M6 and M7, which the picture leaves out](runs/layout.png)
 
-Both levels are routed to GDS and give **SIGNOFF PASS** in run r13: `pcs_lane_pair` with 28 checks passed and `threadfin_pcs` with 29, each with five not applicable.
+Both levels are routed to GDS and give **SIGNOFF PASS** in run r13: `pcs_lane_pair` with 28 checks passed and `threadfin_pcs` with 29, each with five not applicable, and again with `signoff run --release` (29 and 30 passed).
 Flat timing of both levels passes at SS and FF in both modes, every partition edge keeps its registers within 22.5 ps, and the two levels' IR drops add up to 2.23% and 2.02% of the 2.5% limit.
 The design is **not signed off** all the same: the partition budget check of the flat script fails (561 of 1,408 partition ports at func SS, PHY late arrival and pin slew, see Status), and r13 is not a single `make signoff`: it repeated r12's ECO stage onward with a corrected ECO stage.
 
@@ -54,7 +54,7 @@ Open, with the misses listed in `signoff/pending`:
 Noticed and left alone:
 - about one crossing in five still goes round the inner partition through the strips on M2 and M3 rather than over it on M6 (run r11);
 - the top's LEF abstract has no M9 supply pins, though the die feeds the block on M9;
-- the hand-off views (`make views`) and `signoff run --release` have not been built or run on r13's databases;
+- the hand-off views of r13 were built with the stage commands of `make views`, not through it, and there are no release notes yet;
 - a pending lock that moves the block boundary during a short stop leaves mid-block words with the old boundary's header, which the specification leaves open and no test reaches;
 - the partition's two surviving mutants (a scrambler reset constant, the gearbox's SKP correction) and the top's one control survivor are listed in run r13's reports.
 
