@@ -224,7 +224,7 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-proc buffer_ahead {pin x y {cell BUFx4_ASAP7_75t_L}} {
+proc buffer_ahead {pin x y cell} {
   global dbu
   set pins [get_pins $pin]
   if {![llength $pins]} {
@@ -256,8 +256,11 @@ foreach {name direction spine_edge outer} [list u_pair0 1 $west_edge 1 u_pair1 1
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
+    # Every cell at the far end is the top's, wherever it was placed. The reset register stands
+    # by its pin in the north strip east of the spine, and a test for ends inside the spine left
+    # the reset pins of u_pair2 and u_pair3 without their buffers.
     lassign [far_end $iterm] buffers inverters ends ports
-    set to_spine [llength [lmap x $ends {expr {$direction * $x > $direction * $spine_edge ? 1 : [continue]}}]]
+    set to_spine [llength $ends]
     if {!$to_spine && ![llength $ports]} {
       continue
     }
@@ -281,13 +284,14 @@ foreach {name direction spine_edge outer} [list u_pair0 1 $west_edge 1 u_pair1 1
       set net [$iterm getNet]
     }
 
-    # A PHY pin's buffer stands below it in the south strip, in RVT: the PHY words reach the
-    # partition straight from their port buffers, too early for the hold side of its budget.
+    # A PHY pin's buffer stands below it in the south strip. BUFx6f in RVT gives a faster edge
+    # than the BUFx4 of the budget's driver fed with a real input transition, which a BUFx4 of any
+    # flavour does not.
     lassign [$iterm getAvgXY] found x y
     set south [expr {$y <= [[$inst getBBox] yMin] + $step}]
     set pin_x [expr {$south ? $x : $x + $direction * $step}]
     set pin_y [expr {$south ? [[$inst getBBox] yMin] - $step : $y}]
-    set pin_cell [expr {$south ? "BUFx4_ASAP7_75t_R" : "BUFx4_ASAP7_75t_L"}]
+    set pin_cell BUFx6f_ASAP7_75t_R
     set pin [pin_name $iterm]
     if {[$iterm isOutputSignal]} {
       # The buffer nearest the loads goes in first, ahead of all of them.
