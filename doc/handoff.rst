@@ -101,7 +101,8 @@ Top
      - r13
 
 The top's GDS is streamed from its final DEF with the partition's GDS merged, so it holds all four copies.
-Its abstract blocks every layer from M1 to M9 over the outline, with the signal pins on M5 and the supply pins as the grid's edge stubs on M1, M2, M6 and M8.
+Its abstract blocks every layer from M1 to M9 over the outline, with the signal pins on M5.
+Its supply pins are the 50 M9 straps of each net, where the die's bumps feed the block, beside the grid's edge stubs on M1, M2, M6 and M8.
 The top's netlist instantiates ``pcs_lane_pair`` four times and needs the partition's netlist beside it, and the same holds for the SPEF.
 
 Flat timing

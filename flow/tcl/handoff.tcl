@@ -32,6 +32,29 @@ if {$corner ne "SS"} {
   exit
 }
 
+# The die's bumps feed the top through its M9 straps, so the straps become the abstract's supply
+# pins beside pdngen's pins at the strap ends. The database is not written back.
+if {$design eq "threadfin_pcs"} {
+  set block [ord::get_db_block]
+  foreach net_name {VDD VSS} {
+    set bpin [odb::dbBPin_create [$block findBTerm $net_name]]
+    set straps 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+          odb::dbBox_create $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          incr straps
+        }
+      }
+    }
+    if {!$straps} {
+      error "handoff: no M9 strap on $net_name"
+    }
+    $bpin setPlacementStatus FIRM
+    puts "handoff: $straps M9 straps as $net_name pins"
+  }
+}
+
 # The die places the block as a whole, so its abstract blocks every layer it uses, with the pins
 # left open.
 write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
