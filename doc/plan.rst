@@ -40,7 +40,7 @@ It may be set from 72 to 128 and is never overridden at instantiation.
 It is 72 in this release, the value that brings the design nearest its planned size.
 
 The plan's size of about 111,000 cells as placed was an estimate.
-Counted as placed by ``scripts/cell_count.tcl`` (standard cells with taps, ties and buffers, without fill and other physical-only cells), run r13 holds 127,909 cells: 27,013 in each partition and 19,857 in the spine, with the 8 SRAMs besides.
+Counted as placed by ``scripts/cell_count.tcl`` (standard cells with taps, ties and buffers, without fill and other physical-only cells), run r14 holds 127,920 cells: 27,013 in each partition and 19,868 in the spine, with the 8 SRAMs besides.
 Sign-off's own count (``all_levels_cells``) gives 112,216 for the same layouts; it counts by a rule of its own, which this document does not restate.
 The planned size is therefore corrected to about 128,000 cells as placed, at ``DESKEW_DEPTH`` 72, and nothing is padded or cut to meet a number.
 SLVT cells are 26.0% of each partition, 26.5% of the spine's own cells and 26.1% of all levels as placed, against the limit of 32%.
@@ -450,9 +450,9 @@ The die is then 402.624 × 118.800 um (3.39:1), with channels of 10.368 um and a
 Inside a partition the data flows from the PHY pins on the south edge north through each lane's gearbox, past the descrambler to the SRAMs on the outer edge, and back as read data to the registers and pins on the spine-side edge.
 The spine holds the stations, the deskew controller and crossbar, and the merge registers along its north edge under the output pins.
 The channels carry soft placement blockages, so that global placement keeps logic out of them and repair can still put buffers there.
-Every partition pin has a top buffer (BUFx4) beside it, so that the pin sees the driver and the 10 fF load that the partition's budget assumes, and the net between that buffer and the pin is kept from repair.
+Every partition pin has a top buffer (BUFx6f in RVT) beside it, so that the pin sees an edge no slower than the budget's driver gives and a load within the budget's 10 fF, and the net between that buffer and the pin is kept from repair.
 The buffers of the outer partitions stand in the channels, and repair buffers the crossing between them and the spine.
-The PHY pins' buffers stand in the south strip and are RVT, because the PHY words come straight from their port buffers and would reach the partition earlier than the hold side of its budget allows.
+The PHY pins' buffers stand in the south strip.
 At the top, global route gives M5 to M7 their full capacity, since they carry little but the crossings' via stacks and straight runs. With a quarter held back, as on the lower layers, only about half of the crossings found a way up at the spine's edge, and the rest went round the inner partition through the strips on M2 and M3 (run r11).
 The configuration decoder sits at the north edge beside its pins.
 
@@ -525,9 +525,9 @@ A budget is chosen at least as large as the top's worst part, so a partition tha
    * - ``phy_data``, ``phy_valid``
      - in
      - func
-     - 480
-     - 490
-     - 0
+     - 520
+     - 450
+     - −20
    * - ``rst_n``, ``ctl_*``, ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``scan_in``
      - in
      - func
@@ -554,7 +554,9 @@ A budget is chosen at least as large as the top's worst part, so a partition tha
      - 0 in, −30 out
 
 The spine-side ports get 600 ps, which covers the longest crossing (the reset to ``u_pair0``) with 147 ps to spare and leaves the partition 370 ps for its pin-side register, its port buffer and its hold buffers.
-The PHY inputs get 480 ps, the die's 400 ps and the top's port path, which leaves the partition 490 ps.
+The PHY inputs get 520 ps, the die's 400 ps, the late edge of the top's reference register and the top's port path, which leaves the partition 450 ps.
+They had 480 ps until run r13, in which the channel buffer under each PHY pin brought them up to 18.9 ps past it (``u_pair0/phy_data[12]``).
+Their minimum of −20 ps is explained under Hold.
 Sign-off holds ``scan_en`` by case analysis in both modes and never times it, but the flow times it free so that repair buffers it and sees the shift paths.
 Its 200 ps in func leave the flow room for a buffer tree to every scan flop.
 In shift every port gets 4.0 ns, the die's 3.0 ns at the north edge and the wire from there to the spine-side pins.
@@ -678,7 +680,8 @@ The partition's sign-off drives every input from a BUFx4_ASAP7_75t_R and loads e
 The driver sets the slew with which the partition's input paths are timed (15 to 29 ps at SS), and the 10 fF is the load that its port buffers are sized for.
 Both are limits on the top's side.
 An input edge slower than the buffer's, or an output load above 10 fF, makes the partition's part longer than its sign-off saw, and neither share covers the difference.
-This is why every output of an outer partition is buffered in the channel beside its pin, which holds those loads at 0.9 fF or less.
+This is why every partition pin has a buffer of the top's beside it.
+The budget's driver is timed with an ideal input edge, and a BUFx4 fed with a real edge of 20 to 90 ps gives a pin 1 to 3 ps more slew than that, so the top's pin buffers are BUFx6f, whose edge is faster than the ideal-input BUFx4's at every load up to 3 fF.
 
 The layouts of run r10 do not yet meet both limits.
 The outer partitions' inputs cross the inner partition without a channel buffer and arrive with slews above 320 ps on 29 pins, up to 608 ps at SS (``u_pair0/reg_addr[6]``).
@@ -780,11 +783,15 @@ The partition's hold slack and its earliest output change come from its own sign
 The outputs hold at least 7.0 ps beyond what any station needs, counted against the 29.3 ps that the budget guarantees at FF (``u_pair1/reg_rdata[13]``).
 The station-driven inputs and the scan inputs meet the budget.
 
-The PHY inputs do not.
-They come from the die's ports, whose minimum of 0 counts from the top's reference register, through as little as one buffer, and the partitions' registers are clocked up to 13.6 ps after the spine's (226.5 against 212.9 ps at FF, run r10).
-They reach ``u_pair3`` up to 17.0 ps before its mean arrival at FF (``phy_data[64]``), 8.3 ps beyond the early allowance.
-At SS they come up to 21.2 ps early (``u_pair2``), against an allowance of 14.5 ps and a partition hold slack of 45.1 ps.
-The partition's own PHY paths have the margin, and flat timing passes with 6.9 ps of hold at FF on ``u_pair3``'s PHY inputs (run r10), but the budget does not guarantee it.
+The PHY inputs did not, and their minimum is −20 ps for that reason.
+They come from the die's ports, whose minimum of 0 counts from the top's reference register, through the port buffer and the channel buffer under the pin and nothing else, and the partitions' registers are clocked up to 13.6 ps after the spine's (226.5 against 212.9 ps at FF, run r10).
+With the port buffer alone they reached ``u_pair3`` 17.0 ps before its mean arrival at FF (run r10).
+An RVT BUFx4 as the channel buffer brought the earliest change to 7.6 ps after the mean (run r13), but that cell's edge is slower than the budget's driver gives and it cost the late side about 20 ps.
+The BUFx6f that replaced it is about 7 ps faster at FF, which would leave the PHY inputs at the mean with no margin.
+The partition therefore holds them from 20 ps before its mean arrival.
+Its PHY registers stand at the pins, so the hold buffers that this needs cost it little of its 450 ps.
+In run r14 the earliest PHY change at FF comes 1.2 ps before the mean (``u_pair3/phy_data[125]``), 18.0 ps inside the budget, and the latest arrival at SS 485.2 ps after it (``u_pair0/phy_data[10]``), 36.2 ps inside.
+In shift the PHY inputs keep the minimum of 0 that every port has there, and ``u_pair3``'s change up to 1.9 ps before it at FF (run r14), which stands as a listed miss.
 
 The budgets are kept once, as ``[[timing.port]]`` entries in nanoseconds in the partition's budget file, which the partition's sign-off configuration includes and its SDC reads.
 The partition's timing views are written from the same SDC without its driving cell, so the top sees the partition's own arcs.

@@ -159,8 +159,6 @@ Area is the standard-cell area without the SRAMs.
      - as above
      - as above
      - as above
-
-The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ and `r04 <r04_mutants.rst>`_.
    * - `r11 <r11_pin_buffers_and_eco.rst>`_
      - ``671d0f6``
      - ``threadfin_pcs``
@@ -211,3 +209,35 @@ The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ 
      - 0
      - 0
      - 2,480
+   * - `r14 <r14_make_signoff.rst>`_
+     - ``5091240``
+     - ``pcs_lane_pair``
+     - SIGNOFF PASS
+     - +100.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 3,565
+   * - `r14 <r14_make_signoff.rst>`_
+     - ``5091240``
+     - ``threadfin_pcs``
+     - SIGNOFF FAIL (record only), PASS with the record renewed
+     - +145.9
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 2,538
+   * - `r14 <r14_make_signoff.rst>`_
+     - ``5091240``
+     - both, flat
+     - flat timing, budget check fails at 18 ports
+     - +103.3
+     - 0
+     - +30.1 (SS), +9.4 (FF)
+     - as above
+     - as above
+     - as above
+
+The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ and `r04 <r04_mutants.rst>`_.

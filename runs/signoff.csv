@@ -15,15 +15,15 @@ pcs_lane_pair,wire_length_um,161783
 threadfin_pcs,bench_latency_cycles,13
 threadfin_pcs,bench_merged_bits_per_cycle,512
 threadfin_pcs,bench_relock_cycles,201
-threadfin_pcs,cell_area_um2,2479.59
+threadfin_pcs,cell_area_um2,2538.13
 threadfin_pcs,core_area_um2,47831.7
 threadfin_pcs,die_area_um2,47831.7
 threadfin_pcs,excepted_endpoints,0
 threadfin_pcs,exceptions,1
-threadfin_pcs,hold_slack_ns,0.009688
+threadfin_pcs,hold_slack_ns,0.007843
 threadfin_pcs,period_ns,1
 threadfin_pcs,power_mw,133.495
-threadfin_pcs,setup_slack_ns,0.171304
+threadfin_pcs,setup_slack_ns,0.145926
 threadfin_pcs,synth_cells,15889
 threadfin_pcs,timed_endpoints,12970
 threadfin_pcs,wire_length_um,205784
