@@ -14,8 +14,7 @@ The top ``threadfin_pcs`` passed 29 checks there and failed the record check alo
 The record was renewed from the same layout, and ``signoff run --release`` on r14's databases gives:
 
   SIGNOFF PASS pcs_lane_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The top's run with ``--release`` had not finished when this was written.
+  SIGNOFF PASS threadfin_pcs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The block is **not signed off**.
 The project's partition budget check fails (see Pending), and the single ``make signoff`` that gives SIGNOFF PASS at both levels with every project script passing is still owed.

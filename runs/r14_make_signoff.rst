@@ -89,8 +89,7 @@ The record was renewed from the same layout with ``signoff run --record --only p
 ``signoff run --release`` then judged both levels on r14's databases::
 
   SIGNOFF PASS pcs_lane_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The top's run with ``--release`` had not finished when this was written.
+  SIGNOFF PASS threadfin_pcs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Project scripts
 ---------------

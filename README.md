@@ -9,7 +9,7 @@ It is built as four identical hardened lane-pair partitions (`pcs_lane_pair`, tw
 Run r14, one `make signoff` from a clean checkout of commit `09e0f3c`, built both levels to GDS with their ECO stages.
 `pcs_lane_pair` gives **SIGNOFF PASS** (29 checks).
 `threadfin_pcs` passed every check but the record, whose figures had moved with the run's changes, and gives **SIGNOFF PASS** with the record renewed from the same layout.
-The partition passes `signoff run --release` on r14's databases, and the top's release run had not finished at this commit.
+Both levels pass `signoff run --release` on r14's databases (29 and 30 checks).
 Flat timing of both levels passes at SS and FF in both modes, every partition edge keeps its registers within 25.8 ps, and the two levels' IR drops add up to 2.23% and 2.03% of the 2.5% limit.
 The design is **not signed off**, because the partition budget check of the flat script fails at 18 of 1,408 partition ports (pin slew up to 3.6 ps over the budget's driver), and at 130 more in shift at FF (see Status and `signoff/pending`).
 
@@ -52,7 +52,7 @@ IR-drop figures rest on the SRAMs' estimated 2.0 mW each and their typical-only 
 Closed in r14: one `make signoff` from a clean checkout built both levels with their ECO stages, the partition passed sign-off, and the top passed every check but the record, which moved with the run's changes and was renewed from the same layout.
 The PHY budget now covers the top's side (520 ps, with the partition holding the PHY inputs from 20 ps ahead of its clock), every partition pin has a BUFx6f of the top beside it, the reset pins of `u_pair2` and `u_pair3` have their own buffers, and the partition budget check fell from 561 ports outside to 18.
 Flat timing, boundary skew, the IR sum, scan shift (2,521 partition and 12,657 top scan flops), the four-state reset check, the floorplan checks, the pin files and the cell counts pass on r14's layouts.
-`signoff run --release` passed on the partition's r14 database, and the hand-off views were built from r14's databases by `make views` (runs/r14_views.txt, release notes in doc/release.rst).
+`signoff run --release` passed on both levels' r14 databases (29 and 30 checks), and the hand-off views were built from them by `make views` (runs/r14_views.txt, release notes in doc/release.rst).
 
 Open, with the misses listed in `signoff/pending`:
 - the partition budget check: 18 spine-side inputs at SS (13 at FF) see up to 3.6 ps more slew than the budget's ideal-input BUFx4_R, where the edge that reaches their pin buffer across a long crossing is slower than about 100 ps; and in shift at FF the PHY inputs of `u_pair3` change up to 1.9 ps before their shift minimum of 0, since the PHY minimum of −20 ps is set for func only;
