@@ -453,6 +453,7 @@ The channels carry soft placement blockages, so that global placement keeps logi
 Every partition pin has a top buffer (BUFx6f in RVT) beside it, so that the pin sees an edge no slower than the budget's driver gives and a load within the budget's 10 fF, and the net between that buffer and the pin is kept from repair.
 The buffers of the outer partitions stand in the channels, and repair buffers the crossing between them and the spine.
 The PHY pins' buffers stand in the south strip.
+Where the edge that reaches a pin buffer across a long crossing is slower than 80 ps, the ECO stage puts a second BUFx6f right ahead of it, because a buffer with so slow an input gives its pin more slew than the budget's driver does, whatever its size.
 At the top, global route gives M5 to M7 their full capacity, since they carry little but the crossings' via stacks and straight runs. With a quarter held back, as on the lower layers, only about half of the crossings found a way up at the spine's edge, and the rest went round the inner partition through the strips on M2 and M3 (run r11).
 The configuration decoder sits at the north edge beside its pins.
 
@@ -499,6 +500,7 @@ Each partition's timing views come with the clock arrival at its port registers,
 The tree builder aims every branch so that the range of skews over the register pairs of that partition's edge is centred on zero at SS and at FF.
 It does so on placement estimates, which put the spine's registers up to 20 ps later than extraction, so it aims 5 ps early.
 The ECO stage then reads the same range on the extracted parasitics, moves a whole delay buffer (about 20 ps at SS) into or out of a branch where that gains more than 5 ps, and picks the threshold voltage of the branch's buffers, which moves the clock by a few ps without new wires.
+When the stage routes the top again, the new clock wires move the edges by up to 9 ps (run r15), so it picks the branches' threshold voltages once more on the routed parasitics, for the worst register pair of each edge.
 Inside the partition the SRAM clock pins hang on the register tree.
 
 Clock gates (``pcs_clock_gate``, ASAP7's ICG with its test enable on ``scan_en``) sit on the gearbox window, the sidecar, the SRAM-side registers, disabled lanes, and the spine's crossbar and merge data when no word is read.
@@ -546,7 +548,13 @@ A budget is chosen at least as large as the top's worst part, so a partition tha
      - 600
      - 370
      - −30
-   * - every port except ``clk``
+   * - ``phy_data``, ``phy_valid``
+     - in
+     - shift
+     - 4000
+     - 5970
+     - −20
+   * - every other port except ``clk``
      - both
      - shift
      - 4000
@@ -791,7 +799,7 @@ The BUFx6f that replaced it is about 7 ps faster at FF, which would leave the PH
 The partition therefore holds them from 20 ps before its mean arrival.
 Its PHY registers stand at the pins, so the hold buffers that this needs cost it little of its 450 ps.
 In run r14 the earliest PHY change at FF comes 1.2 ps before the mean (``u_pair3/phy_data[125]``), 18.0 ps inside the budget, and the latest arrival at SS 485.2 ps after it (``u_pair0/phy_data[10]``), 36.2 ps inside.
-In shift the PHY inputs keep the minimum of 0 that every port has there, and ``u_pair3``'s change up to 1.9 ps before it at FF (run r14), which stands as a listed miss.
+In shift the PHY inputs had the minimum of 0 of every other port until release 1.0, and those of ``u_pair3`` changed up to 1.9 ps before it at FF (run r14), so they now have the func minimum of −20 ps in shift too. That change has not yet been through ``make signoff``.
 
 The budgets are kept once, as ``[[timing.port]]`` entries in nanoseconds in the partition's budget file, which the partition's sign-off configuration includes and its SDC reads.
 The partition's timing views are written from the same SDC without its driving cell, so the top sees the partition's own arcs.

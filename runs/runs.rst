@@ -240,4 +240,15 @@ Area is the standard-cell area without the SRAMs.
      - as above
      - as above
 
+   * - `r15 <r15_eco_pin_buffers.rst>`_
+     - ``5091240``
+     - both, flat
+     - top's ECO stage again on r14's route, flat timing; budget check passes but for 130 PHY inputs in shift at FF
+     - +103.3
+     - 0
+     - +30.1 (SS), +8.8 (FF)
+     - 0
+     - not judged
+     - —
+
 The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ and `r04 <r04_mutants.rst>`_.

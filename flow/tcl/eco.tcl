@@ -119,6 +119,31 @@ proc worst_offset {index shift} {
   return [tcl::mathfunc::max {*}[lmap centre [partition_centre $index $edges] delay $shift {expr {abs($centre + $delay)}}]]
 }
 
+# delay buffers ahead of a branch buffer, nearest first
+proc delay_chain {root} {
+  set chain {}
+  set driver [[$root findITerm A] getNet]
+  while {1} {
+    set source {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [string match clkbuf_delay* [[$iterm getInst] getName]]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq ""} {
+      return $chain
+    }
+    lappend chain $source
+    set driver [[$source findITerm A] getNet]
+  }
+}
+
+# worst register pair of a partition's edge at either corner
+proc worst_pair {index} {
+  global edges
+  return [tcl::mathfunc::max {*}[lmap value [join [partition_offset $index $edges]] {expr {abs($value)}}]]
+}
+
 set delay_buffers {}
 if {$top_level} {
   source [file join $repo flow tcl clock_offset.tcl]
@@ -126,21 +151,7 @@ if {$top_level} {
   derates 0
   foreach index {0 1 2 3} {
     set root [$block findInst clkbuf_u_pair$index]
-    set chain {}
-    set driver [[$root findITerm A] getNet]
-    while {1} {
-      set source {}
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isOutputSignal] && [string match clkbuf_delay* [[$iterm getInst] getName]]} {
-          set source [$iterm getInst]
-        }
-      }
-      if {$source eq ""} {
-        break
-      }
-      lappend chain $source
-      set driver [[$source findITerm A] getNet]
-    }
+    set chain [delay_chain $root]
 
     # the delay of one buffer, from the branch's own chain or the one ahead of the spine's registers
     set delay [lindex $chain 0]
@@ -192,7 +203,31 @@ if {$top_level} {
   derates 1
 }
 
-set moves [tcl::mathop::+ 0 {*}[lmap {index plan} $delay_buffers {expr {abs([lindex $plan 0])}}]]
+# A pin buffer fed with an edge slower than 80 ps gives its partition pin more slew than the
+# budget's driver does, whatever its size, so a second buffer goes right ahead of it. The
+# crossings are repaired only to the 320 ps limit, and in run r14 the pin buffers at the end of
+# the slowest ones left 18 pins up to 3.6 ps over the budget at SS.
+set slow_inputs {}
+if {$top_level} {
+  foreach inst [$block getInsts] {
+    if {![string match chanbuf* [$inst getName]]} {
+      continue
+    }
+    set into_partition 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set into_partition 1
+      }
+    }
+    set input [get_pins [$inst getName]/A]
+    if {$into_partition && max([get_property $input slew_max_rise], [get_property $input slew_max_fall]) > 80.0} {
+      lappend slow_inputs $inst
+    }
+  }
+  record "eco: [llength $slow_inputs] pin buffers with an input edge slower than 80 ps"
+}
+
+set moves [tcl::mathop::+ [llength $slow_inputs] {*}[lmap {index plan} $delay_buffers {expr {abs([lindex $plan 0])}}]]
 if {![llength $found] && !$moves} {
   record "eco: no wire changes"
 } else {
@@ -229,6 +264,13 @@ if {![llength $found] && !$moves} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$root getName]/A] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_delay -net_name clknet_delay
     }
+  }
+
+  foreach inst $slow_inputs {
+    lassign [$inst getLocation] x y
+    dict set rerouted [[[$inst findITerm A] getNet] getName] 1
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins [$inst getName]/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name chanbuf_ahead -net_name chanbuf_ahead_net
   }
 
   # Margins are small here, since the parasitics are the extracted ones.
@@ -372,6 +414,47 @@ if {![llength $found] && !$moves} {
 }
 
 extract after
+
+# A new route moves the clock wires too, which put u_pair3's worst pair 9 ps further out in run
+# r15. Each branch's flavours are therefore chosen again on the routed parasitics, now for the
+# worst pair, and go into a fresh copy of the written database, since extraction has changed the
+# wires in this session.
+if {$top_level && ([llength $found] || $moves)} {
+  derates 0
+  set swaps {}
+  foreach index {0 1 2 3} {
+    set root [$block findInst clkbuf_u_pair$index]
+    foreach round {1 2} {
+      foreach buffer [concat [delay_chain $root] [list $root]] {
+        set keep [[$buffer getMaster] getName]
+        set keep_worst [worst_pair $index]
+        foreach flavour [flavours $buffer] {
+          replace_cell [$buffer getName] $flavour
+          set worst [worst_pair $index]
+          if {$worst < $keep_worst - 0.1} {
+            set keep $flavour
+            set keep_worst $worst
+          }
+        }
+        replace_cell [$buffer getName] $keep
+        dict set swaps [$buffer getName] $keep
+      }
+    }
+  }
+  set written [odb::dbDatabase_create]
+  odb::read_db $written $eco_db
+  set written_block [[$written getChip] getBlock]
+  dict for {name master} $swaps {
+    set inst [$written_block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+      record "eco: $name from [[$inst getMaster] getName] to $master after the route"
+      $inst swapMaster [$written findMaster $master]
+    }
+  }
+  odb::write_db $written $eco_db
+  derates 1
+}
+
 if {[llength [misses after]]} {
   record "eco: misses remain after the ECO"
 }

@@ -58,6 +58,10 @@ Open, with the misses listed in `signoff/pending`:
 - the partition budget check: 18 spine-side inputs at SS (13 at FF) see up to 3.6 ps more slew than the budget's ideal-input BUFx4_R, where the edge that reaches their pin buffer across a long crossing is slower than about 100 ps; and in shift at FF the PHY inputs of `u_pair3` change up to 1.9 ps before their shift minimum of 0, since the PHY minimum of −20 ps is set for func only;
 - the single `make signoff` that gives SIGNOFF PASS at both levels with those scripts passing is still owed.
 
+After release 1.0 (the figures above are r14's, at commit `09e0f3c`), the top's ECO stage puts a second buffer ahead of every pin buffer whose input edge is slower than 80 ps and chooses the clock branches' flavours again after its route, and the PHY inputs' shift budget takes the func minimum of −20 ps.
+Run r15 tried the ECO stage's two steps on a copy of r14's routed top ([runs/r15_eco_pin_buffers.rst](runs/r15_eco_pin_buffers.rst)): flat timing then had no partition port outside its budget but the 130 PHY inputs of `u_pair3` in shift at FF (0.7 ps early against the old shift minimum), and every edge within 30 ps (29.0 ps at worst, `u_pair0` at SS).
+None of these changes has been through `make signoff`, and the top's sign-off was not run on r15's layout.
+
 Noticed and left alone:
 - about one crossing in five still goes round the inner partition through the strips on M2 and M3 rather than over it on M6 (run r11);
 - the ECO stage's own estimate of `u_pair3`'s edge pairs (−34.4 ps at SS) is 9 ps wider than flat timing's (−25.8 ps);
