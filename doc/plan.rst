@@ -496,8 +496,10 @@ The protocol is configuration and not a timing mode.
 ``clk`` enters on the south edge at the spine axis.
 The top's tree runs a trunk up the spine and balanced branches to the four partition clock pins, with the outer branches crossing the inner partitions in the band.
 The spine's registers are clocked later by the partition's own insertion delay, so registers on both sides of every boundary see the clock within 30 ps.
-Each partition's timing views come with the clock arrival at its port registers, per port and corner.
+Each partition's timing views come with the clock arrival at its port registers, per port and corner, for an ideal edge and for a 40 ps edge at its clock pin.
+The partition's first clock buffers take about 0.3 ps longer for each ps of transition at the pin, and the top's branches deliver 10 to 25 ps, so the top interpolates at the transition that it measures there.
 The tree builder aims every branch so that the range of skews over the register pairs of that partition's edge is centred on zero at SS and at FF.
+It measures a pair as the flat timing script does: each register at the mean of its early and late arrival at one corner, and only the registers that the crossing joins through buffers and inverters, towards the loads or back to the driver.
 It does so on placement estimates, which put the spine's registers up to 20 ps later than extraction, so it aims 5 ps early.
 The ECO stage then reads the same range on the extracted parasitics, moves a whole delay buffer (about 20 ps at SS) into or out of a branch where that gains more than 5 ps, and picks the threshold voltage of the branch's buffers, which moves the clock by a few ps without new wires.
 When the stage routes the top again, the new clock wires move the edges by up to 9 ps (run r15), so it picks the branches' threshold voltages once more on the routed parasitics, for the worst register pair of each edge.

@@ -81,23 +81,6 @@ proc instance_masters {} {
   return $masters
 }
 
-# derates off for clock arrivals, whose early and late edges are compared without them, and on
-# again from the SDC
-proc derates {on} {
-  global repo design
-  if {!$on} {
-    unset_timing_derate
-    return
-  }
-  set file [open [file join $repo flow $design $design.sdc]]
-  foreach line [split [read $file] "\n"] {
-    if {[string match set_timing_derate* $line]} {
-      eval $line
-    }
-  }
-  close $file
-}
-
 extract before
 set found [misses before]
 set before [instance_masters]
@@ -148,7 +131,6 @@ set delay_buffers {}
 if {$top_level} {
   source [file join $repo flow tcl clock_offset.tcl]
   set edges [read_edge_arrivals $pair_views $corners]
-  derates 0
   foreach index {0 1 2 3} {
     set root [$block findInst clkbuf_u_pair$index]
     set chain [delay_chain $root]
@@ -162,8 +144,7 @@ if {$top_level} {
     }
     set input [get_pins [$delay getName]/A]
     set output [get_pins [$delay getName]/Y]
-    set step [list [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}] \
-      [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]]
+    set step [lmap corner {SS FF} {expr {[clock_arrival $output $corner] - [clock_arrival $input $corner]}}]
     set best 0
     set best_worst [worst_offset $index {0 0}]
     for {set count -[llength $chain]} {$count <= 3} {incr count} {
@@ -200,7 +181,6 @@ if {$top_level} {
       $index {*}[lmap centre [partition_centre $index $edges] delay $shift {expr {$centre + $delay}}] \
       [join [lmap buffer $kept {string map {_ASAP7_75t_ _} [[$buffer getMaster] getName]}] ", "]]
   }
-  derates 1
 }
 
 # A pin buffer fed with an edge slower than 80 ps gives its partition pin more slew than the
@@ -420,7 +400,6 @@ extract after
 # worst pair, and go into a fresh copy of the written database, since extraction has changed the
 # wires in this session.
 if {$top_level && ([llength $found] || $moves)} {
-  derates 0
   set swaps {}
   foreach index {0 1 2 3} {
     set root [$block findInst clkbuf_u_pair$index]
@@ -452,14 +431,12 @@ if {$top_level && ([llength $found] || $moves)} {
     }
   }
   odb::write_db $written $eco_db
-  derates 1
 }
 
 if {[llength [misses after]]} {
   record "eco: misses remain after the ECO"
 }
 if {$top_level} {
-  derates 0
   foreach index {0 1 2 3} {
     record [format "eco: u_pair%d centred at %+.1f ps (SS) and %+.1f ps (FF) after the ECO, pairs from %+.1f to %+.1f ps (SS) and %+.1f to %+.1f ps (FF)" \
       $index {*}[partition_centre $index $edges] {*}[join [partition_offset $index $edges]]]
