@@ -250,5 +250,15 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - not judged
      - —
+   * - `r16 <r16_clock_measure.rst>`_
+     - ``6e989d7``
+     - both, flat
+     - short timing sessions on r15's layout: the ECO stage's skew measure against flat timing
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
 
 The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ and `r04 <r04_mutants.rst>`_.
