@@ -251,7 +251,7 @@ Area is the standard-cell area without the SRAMs.
      - not judged
      - —
    * - `r16 <r16_clock_measure.rst>`_
-     - ``6e989d7``
+     - ``5091240``
      - both, flat
      - short timing sessions on r15's layout: the ECO stage's skew measure against flat timing
      - —
@@ -259,6 +259,36 @@ Area is the standard-cell area without the SRAMs.
      - —
      - —
      - —
+     - —
+   * - `r17 <r17_make_signoff.rst>`_
+     - ``5091240``
+     - ``pcs_lane_pair``
+     - make signoff: SIGNOFF PASS
+     - +100.4
+     - 0
+     - +27.6 (SS), +6.4 (FF)
+     - 0
+     - 0
+     - 3,565
+   * - `r17 <r17_make_signoff.rst>`_
+     - ``5091240``
+     - ``threadfin_pcs``
+     - make signoff: SIGNOFF FAIL on one clock pin's slew at TT (62.6 ps against 60)
+     - +150.0
+     - 0
+     - +33.6 (SS), +11.4 (FF)
+     - 0
+     - 0
+     - 2,542
+   * - `r17 <r17_make_signoff.rst>`_
+     - ``5091240``
+     - both, flat
+     - flat timing passes; skew within 23.5 ps; budget check fails at 1 of 1,408 ports (FF)
+     - +103.3
+     - 0
+     - +30.1 (SS), +11.4 (FF)
+     - 0
+     - not judged
      - —
 
 The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ and `r04 <r04_mutants.rst>`_.
