@@ -232,7 +232,7 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_repair.odb $(call hashed,$(FLOW_REPO)
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call hashed,$(FLOW_REPO)/flow/tcl/detail_route.tcl)
 	$(call stage,threadfin_pcs,$(TOP_BUILD),detail_route.tcl,5_2_route)
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call hashed,$(FLOW_REPO)/flow/tcl/eco.tcl) $(call hashed,$(FLOW_REPO)/flow/tcl/clock_offset.tcl) $(PAIR_VIEWS)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call hashed,$(FLOW_REPO)/flow/tcl/eco.tcl $(FLOW_REPO)/flow/tcl/clock_offset.tcl $(FLOW_REPO)/flow/tcl/liberty_tables.tcl) $(PAIR_VIEWS)
 	$(call stage,threadfin_pcs,$(TOP_BUILD),eco.tcl,5_3_eco)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(call hashed,$(FLOW_REPO)/flow/tcl/final.tcl) $(call hashed,$(AFTER_CTS))

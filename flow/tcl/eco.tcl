@@ -3,7 +3,14 @@
 
 set repo $::env(FLOW_REPO)
 set build $::env(FLOW_BUILD)
-set corners {SS FF}
+
+# The top times its clock pins at TT as well, as sign-off does. The partition's tree stayed under
+# 25 ps there (22 ps in run r17), and its stage keeps the two corners that it repairs.
+if {$::env(FLOW_LEVEL) eq "threadfin_pcs"} {
+  set corners {SS FF TT}
+} else {
+  set corners {SS FF}
+}
 source [file join $repo flow $::env(FLOW_LEVEL) settings.tcl]
 source [file join $repo flow tcl libs.tcl]
 read_db [file join $build 5_2_route.odb]
@@ -46,7 +53,7 @@ proc misses {when} {
   set found {}
   foreach mode {func shift} value {0 1} {
     set_case_analysis $value [get_ports scan_en]
-    foreach corner $corners {
+    foreach corner {SS FF} {
       set scene [sta::find_scene $corner]
       set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
       set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
@@ -71,6 +78,29 @@ proc misses {when} {
     lappend found electrical
   }
   return [lsort -unique $found]
+}
+
+# later of the rise and fall slew at one corner. Asked without a corner, OpenSTA gives the
+# slowest corner's.
+proc corner_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -scenes $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $text -> rise fall]} {
+    error "no slew at [get_full_name $pin] in $corner: $text"
+  }
+  return [list $rise $fall]
+}
+
+# register clock pins over a slew at TT
+proc slow_clock_pins {limit} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    if {[tcl::mathfunc::max {*}[corner_slew $pin TT]] > $limit} {
+      lappend found $pin
+    }
+  }
+  return $found
 }
 
 proc instance_masters {} {
@@ -183,31 +213,61 @@ if {$top_level} {
   }
 }
 
-# A pin buffer fed with an edge slower than 80 ps gives its partition pin more slew than the
-# budget's driver does, whatever its size, so a second buffer goes right ahead of it. The
-# crossings are repaired only to the 320 ps limit, and in run r14 the pin buffers at the end of
-# the slowest ones left 18 pins up to 3.6 ps over the budget at SS.
+# Each partition input is held to its budget's slew: that of the budget's driver, with an ideal
+# edge, at the pin's load. A pin buffer fed with a slow edge can give its pin more than that,
+# whatever its size, so a second buffer goes right ahead of it where the margin at SS or FF is
+# under 2 ps. The new route below moves the slow edges too, and took 1.3 ps off u_pair0/rst_n
+# at FF in run r17, while a pin buffer with a sharp edge keeps about 2.5 ps.
 set slow_inputs {}
 if {$top_level} {
+  source [file join $repo flow tcl liberty_tables.tcl]
+  set stream [open [file join $repo flow pcs_lane_pair pcs_lane_pair.budget.toml]]
+  if {![regexp -line {^driver = "(\w+)"$} [read $stream] -> budget_driver]} {
+    error "no driver in the partition's budget"
+  }
+  close $stream
+
   foreach inst [$block getInsts] {
     if {![string match chanbuf* [$inst getName]]} {
       continue
     }
-    set into_partition 0
+    set margins {}
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set into_partition 1
+      if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      foreach corner {SS FF} {
+        set liberty_files [lmap vt {LVT RVT SLVT} {file join $lib_dir asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz}]
+        set load [sta::capacitance_sta_ui [[$pin liberty_port] capacitance [sta::find_scene $corner] max]]
+        set reference [dict get [driver_at $budget_driver $load] slew]
+        foreach slew [corner_slew $pin $corner] rf {rise fall} {
+          lappend margins [expr {[dict get $reference $rf] - $slew}]
+        }
       }
     }
-    set input [get_pins [$inst getName]/A]
-    if {$into_partition && max([get_property $input slew_max_rise], [get_property $input slew_max_fall]) > 80.0} {
+    if {[llength $margins] && [tcl::mathfunc::min {*}$margins] < 2.0} {
       lappend slow_inputs $inst
+      record [format "eco: %s ahead of %s, slew margin %+.1f ps" [$inst getName] [get_full_name $pin] [tcl::mathfunc::min {*}$margins]]
     }
   }
-  record "eco: [llength $slow_inputs] pin buffers with an input edge slower than 80 ps"
+  record "eco: [llength $slow_inputs] pin buffers with less than 2 ps of slew margin at their partition pin"
 }
 
-set moves [tcl::mathop::+ [llength $slow_inputs] {*}[lmap {index plan} $delay_buffers {expr {abs([lindex $plan 0])}}]]
+# Sign-off holds every register's clock pin to 60 ps of slew at TT. In run r17 a register that a
+# branch buffer drove directly across the north strip had 60.4 ps before this stage and 62.6 ps
+# after its new route. A register over 55 ps here gets a BUFx2 of its own beside it, which puts
+# its clock about 10 ps later.
+set slow_clocks {}
+if {$top_level} {
+  set slow_clocks [slow_clock_pins 55.0]
+  foreach pin $slow_clocks {
+    record [format "eco: %s at %.1f ps at TT" [get_full_name $pin] [tcl::mathfunc::max {*}[corner_slew $pin TT]]]
+  }
+  record "eco: [llength $slow_clocks] register clock pins over 55 ps at TT"
+}
+
+set moves [tcl::mathop::+ [llength $slow_inputs] [llength $slow_clocks] {*}[lmap {index plan} $delay_buffers {expr {abs([lindex $plan 0])}}]]
 if {![llength $found] && !$moves} {
   record "eco: no wire changes"
 } else {
@@ -251,6 +311,12 @@ if {![llength $found] && !$moves} {
     dict set rerouted [[[$inst findITerm A] getNet] getName] 1
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins [$inst getName]/A] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name chanbuf_ahead -net_name chanbuf_ahead_net
+  }
+
+  foreach pin $slow_clocks {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_slew -net_name clknet_slew
   }
 
   # Margins are small here, since the parasitics are the extracted ones.
@@ -437,6 +503,8 @@ if {[llength [misses after]]} {
   record "eco: misses remain after the ECO"
 }
 if {$top_level} {
+  set worst [tcl::mathfunc::max {*}[lmap pin [all_registers -clock_pins] {tcl::mathfunc::max {*}[corner_slew $pin TT]}]]
+  record [format "eco after: worst register clock pin slew %.1f ps at TT" $worst]
   foreach index {0 1 2 3} {
     record [format "eco: u_pair%d centred at %+.1f ps (SS) and %+.1f ps (FF) after the ECO, pairs from %+.1f to %+.1f ps (SS) and %+.1f to %+.1f ps (FF)" \
       $index {*}[partition_centre $index $edges] {*}[join [partition_offset $index $edges]]]
