@@ -453,7 +453,9 @@ The channels carry soft placement blockages, so that global placement keeps logi
 Every partition pin has a top buffer (BUFx6f in RVT) beside it, so that the pin sees an edge no slower than the budget's driver gives and a load within the budget's 10 fF, and the net between that buffer and the pin is kept from repair.
 The buffers of the outer partitions stand in the channels, and repair buffers the crossing between them and the spine.
 The PHY pins' buffers stand in the south strip.
-Where the edge that reaches a pin buffer across a long crossing is slower than 80 ps, the ECO stage puts a second BUFx6f right ahead of it, because a buffer with so slow an input gives its pin more slew than the budget's driver does, whatever its size.
+A pin buffer with a slow input edge, at the end of a long crossing or of the reset tree, gives its pin more slew than the budget's driver does, whatever its size.
+The ECO stage therefore compares each partition input's slew at SS and FF with the budget's driver (BUFx4 in RVT with an ideal edge) at the pin's load, and puts a second BUFx6f right ahead of every pin buffer that keeps less than 2 ps.
+A pin buffer with a sharp edge keeps about 2.5 ps, and the stage's own new route took 1.3 ps off ``u_pair0/rst_n`` at FF in run r17.
 At the top, global route gives M5 to M7 their full capacity, since they carry little but the crossings' via stacks and straight runs. With a quarter held back, as on the lower layers, only about half of the crossings found a way up at the spine's edge, and the rest went round the inner partition through the strips on M2 and M3 (run r11).
 The configuration decoder sits at the north edge beside its pins.
 
@@ -503,6 +505,8 @@ It measures a pair as the flat timing script does: each register at the mean of 
 It does so on placement estimates, which put the spine's registers up to 20 ps later than extraction, so it aims 5 ps early.
 The ECO stage then reads the same range on the extracted parasitics, moves a whole delay buffer (about 20 ps at SS) into or out of a branch where that gains more than 5 ps, and picks the threshold voltage of the branch's buffers, which moves the clock by a few ps without new wires.
 When the stage routes the top again, the new clock wires move the edges by up to 9 ps (run r15), so it picks the branches' threshold voltages once more on the routed parasitics, for the worst register pair of each edge.
+Every register's clock pin must see at most 60 ps of slew at TT.
+The tree builder can leave a register on a branch net whose far end lies across the north strip (``u_cfg_decoder/cfg_rsp_data[23]``, 62.6 ps in run r17), so the ECO stage also times TT and gives every register over 55 ps its own BUFx2 beside it.
 Inside the partition the SRAM clock pins hang on the register tree.
 
 Clock gates (``pcs_clock_gate``, ASAP7's ICG with its test enable on ``scan_en``) sit on the gearbox window, the sidecar, the SRAM-side registers, disabled lanes, and the spine's crossbar and merge data when no word is read.
