@@ -290,5 +290,15 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - not judged
      - —
+   * - `r18 <r18_eco_tt_and_margins.rst>`_
+     - ``5091240``
+     - ``threadfin_pcs``
+     - ECO stage of ``5ceb224`` on r17's routed top: sign-off clocks pass (35.2 ps at TT), budget check passes, flat timing passes
+     - +157.2 (ECO stage's own timing)
+     - 0
+     - +33.1 (SS), +8.3 (FF)
+     - 0
+     - 0
+     - 2,551
 
 The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ and `r04 <r04_mutants.rst>`_.

@@ -11,7 +11,7 @@ Run r17, one `make signoff` from a clean checkout of commit `e709ba2`, built bot
 `threadfin_pcs` passed 29 checks and failed one: a single register's clock pin has 62.6 ps of slew at TT against the 60 ps limit.
 Flat timing of both levels passes at SS and FF in both modes, every partition edge keeps its registers within 23.5 ps, and the two levels' IR drops add up to 2.23% and 2.03% of the 2.5% limit.
 The partition budget check fails at one of 1,408 ports, at FF only (`u_pair0/rst_n`, 0.6 ps of slew over).
-The design is **not signed off** (see Status and `signoff/pending`).
+The design is **not signed off** (see Status). Both misses pass on r17's routed top with the new ECO stage of commit `5ceb224` (run r18), and a full `make signoff` of that stage is owed.
 Release 1.0 (doc/release.rst) was built by the earlier run r14.
 
 ## Targets and results
@@ -57,10 +57,13 @@ Its second buffer ahead of slow pin buffers took the budget check from 18 ports 
 Flat timing, boundary skew, the IR sum, scan shift (2,521 partition and 12,657 top scan flops), the four-state reset check, the floorplan checks, the pin files and the cell counts pass on r17's layouts.
 The hand-off views of release 1.0 (`make views`, runs/r14_views.txt) were built from r14's layouts and were not rebuilt from r17's.
 
-Open, with the misses listed in `signoff/pending`:
-- the top's clock slew at TT: `clknet_4_15_0_clk_regs`, one LVT BUFx12 driving 13 loads from the spine's middle to the north strip, gives its farthest register 62.6 ps (59.0 ps in r14), set by the wire's resistance. No flavour of the same footprint brings it under 60 ps, and the ECO stage, which times SS and FF only, does not see it;
-- the partition budget check: `u_pair0/rst_n` at FF, 7.6 ps of slew against 7.0 ps, where the pin buffer's input edge stays under the ECO stage's 80 ps threshold at SS;
-- the single `make signoff` that gives SIGNOFF PASS at both levels with those scripts passing is still owed.
+Run r18 put the top's ECO stage of commit `5ceb224` on r17's routed top ([runs/r18_eco_tt_and_margins.rst](runs/r18_eco_tt_and_margins.rst)).
+The stage now times TT as well and gives a register whose clock pin is over 55 ps there a BUFx2 of its own, which brought the worst clock pin at TT from 62.6 ps to 35.2 ps, and sign-off's clocks check passed.
+It now puts a second buffer ahead of every pin buffer whose partition pin keeps less than 2 ps of slew margin at SS or FF against the budget, and the budget check then passed at all 1,408 ports.
+`signoff/pending` was emptied on that evidence.
+
+Open:
+- the single `make signoff` that gives SIGNOFF PASS at both levels with those scripts passing, from a clean checkout of the new stage, is still owed. Until it lands, every figure in the table above is run r17's.
 
 Noticed and left alone:
 - the partition's ECO stage gives the same overloaded gearbox net of lane 1 a BUFx16f in every run and routes the partition again, which costs about 35 minutes;
