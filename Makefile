@@ -56,11 +56,9 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -j2 signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
-	for level in pcs_lane_pair threadfin_pcs; do \
-	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_STATUS)/$$level.log 2>/dev/null | tail -1); \
-	  echo "$$level: $${verdict:-no verdict}"; \
-	  [[ $$verdict == "SIGNOFF PASS" ]] || status=1; \
-	done; \
+	if scripts/verdict.sh tests/cases/verdict > /dev/null; then \
+	  echo "verdict accepted the bad case tests/cases/verdict"; status=1; fi; \
+	scripts/verdict.sh $(SIGNOFF_STATUS) || status=1; \
 	exit $$status
 
 .PHONY: signoff-pair signoff-top
