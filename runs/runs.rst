@@ -300,5 +300,35 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 2,551
+   * - `r19 <r19_make_signoff.rst>`_
+     - ``5091240``
+     - ``pcs_lane_pair``
+     - make signoff: SIGNOFF PASS
+     - +100.4
+     - 0
+     - +27.6 (SS), +6.4 (FF)
+     - 0
+     - 0
+     - 3,565
+   * - `r19 <r19_make_signoff.rst>`_
+     - ``5091240``
+     - ``threadfin_pcs``
+     - make signoff: SIGNOFF PASS
+     - +149.3
+     - 0
+     - +33.1 (SS), +10.5 (FF)
+     - 0
+     - 0
+     - 2,551
+   * - `r19 <r19_make_signoff.rst>`_
+     - ``5091240``
+     - both, flat
+     - flat timing passes; skew within 23.2 ps; budget check passes at all 1,408 ports
+     - +103.3
+     - 0
+     - +30.1 (SS), +11.2 (FF)
+     - 0
+     - not judged
+     - —
 
 The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ and `r04 <r04_mutants.rst>`_.
