@@ -805,7 +805,7 @@ The BUFx6f that replaced it is about 7 ps faster at FF, which would leave the PH
 The partition therefore holds them from 20 ps before its mean arrival.
 Its PHY registers stand at the pins, so the hold buffers that this needs cost it little of its 450 ps.
 In run r14 the earliest PHY change at FF comes 1.2 ps before the mean (``u_pair3/phy_data[125]``), 18.0 ps inside the budget, and the latest arrival at SS 485.2 ps after it (``u_pair0/phy_data[10]``), 36.2 ps inside.
-In shift the PHY inputs had the minimum of 0 of every other port until release 1.0, and those of ``u_pair3`` changed up to 1.9 ps before it at FF (run r14), so they now have the func minimum of −20 ps in shift too. That change has not yet been through ``make signoff``.
+In shift the PHY inputs had the minimum of 0 of every other port until release 1.0, and those of ``u_pair3`` changed up to 1.9 ps before it at FF (run r14), so they now have the func minimum of −20 ps in shift too, and in runs r17 and r19 no PHY input is outside its budget in shift.
 
 The budgets are kept once, as ``[[timing.port]]`` entries in nanoseconds in the partition's budget file, which the partition's sign-off configuration includes and its SDC reads.
 The partition's timing views are written from the same SDC without its driving cell, so the top sees the partition's own arcs.
