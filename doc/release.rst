@@ -1,25 +1,25 @@
 ===============================
-Threadfin-PCS 1.0 release notes
+Threadfin-PCS 1.1 release notes
 ===============================
 
-Release 1.0 of Threadfin-PCS is the block at the commit that adds these notes, built by run r14.
-Run r14 is ``make signoff`` from a clean checkout of commit ``09e0f3c``, which rebuilt both levels from the RTL to GDS with their ECO stages, ran ``signoff run`` on the partition and then on the top, and then the project's own checks.
-The commits after ``09e0f3c`` change the hand-off script, the documents and the run records, none of which ``make signoff`` builds from.
+Release 1.1 of Threadfin-PCS is the block at the commit that adds these notes, built by run r19.
+Run r19 is ``make signoff`` from a clean checkout, cloned at commit ``5ceb224`` and moved to ``3535c2a`` before either commit's differences were read.
+It rebuilt both levels from the RTL to GDS with their ECO stages, ran ``signoff run`` on the partition and then on the top, and then the project's own checks.
+The commits after ``3535c2a`` change the documents, the run records and the final verdict step of ``make signoff``, none of which the flow builds from.
+Release 1.0 was built by run r14.
 
 Sign-off
 ========
 
-The partition ``pcs_lane_pair`` gives SIGNOFF PASS in run r14 with 29 checks passed.
-The top ``threadfin_pcs`` passed 29 checks there and failed the record check alone, because its cell area and setup slack had moved with the run's new pin buffers by more than the record allows.
-The record was renewed from the same layout, and ``signoff run --release`` on r14's databases gives:
+Both levels give SIGNOFF PASS in run r19, with 29 checks passed at the partition and 30 at the top, and every project script passes on the final layouts.
+``signoff run --release`` on r19's databases gives:
 
   SIGNOFF PASS pcs_lane_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS threadfin_pcs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The block is **not signed off**.
-The project's partition budget check fails (see Pending), and the single ``make signoff`` that gives SIGNOFF PASS at both levels with every project script passing is still owed.
+The block is **signed off** by run r19.
 
-.. list-table:: Sign-off figures of run r14
+.. list-table:: Sign-off figures of run r19
    :header-rows: 1
 
    * - figure
@@ -27,10 +27,13 @@ The project's partition budget check fails (see Pending), and the single ``make 
      - ``threadfin_pcs``
    * - setup at SS
      - +100.4 ps
-     - +145.9 ps
+     - +149.3 ps
    * - hold at SS and FF
      - +27.6 ps, +6.4 ps
-     - +33.0 ps, +7.8 ps
+     - +33.1 ps, +10.5 ps
+   * - worst clock pin slew at TT
+     - 22.0 ps
+     - 35.2 ps
    * - static IR drop, VDD and VSS (estimate)
      - 0.78%, 0.74%
      - 1.45%, 1.29%
@@ -55,7 +58,7 @@ Flat timing
 
 ``scripts/flat_timing.sh`` times both levels together, with each level's sign-off parasitics, in one session for each mode and corner.
 
-.. list-table:: Flat timing of run r14 (ps)
+.. list-table:: Flat timing of run r19 (ps)
    :header-rows: 1
 
    * - mode
@@ -66,33 +69,32 @@ Flat timing
    * - ``func``
      - +103.3
      - +30.1
-     - +288.4
-     - +9.4
+     - +291.1
+     - +11.2
    * - ``shift``
-     - +6,651.6
+     - +6,640.1
      - +30.1
-     - +6,768.0
-     - +9.4
+     - +6,774.2
+     - +11.2
 
-Every partition edge keeps the registers on its two sides within 25.8 ps at SS and 24.1 ps at FF (``u_pair3``), against 30 ps.
+Every partition edge keeps the registers on its two sides within 23.2 ps at SS and 20.7 ps at FF (``u_pair0``), against 30 ps.
+Every partition port lies within its budget at SS and FF in both modes.
 The two levels' static IR drops add up to 2.23% (VDD) and 2.03% (VSS) against 2.5%.
 
-Pending
-=======
+Changes since 1.0
+=================
 
-``signoff/pending`` holds one row, ``flat_budget``, for the partition budget check of the flat script.
-
-- 18 spine-side partition inputs at SS (13 at FF) see up to 3.6 ps more slew than the budget's ideal-input BUFx4_R gives (``u_pair0/reg_wdata[2]``, 18.1 against 14.5 ps). Each lies at the end of a crossing whose edge reaches the top's pin buffer slower than about 100 ps, and no size of pin buffer stays under the reference with such an input edge.
-- In shift at FF the 130 PHY inputs of ``u_pair3`` change up to 1.9 ps before their minimum of 0 (``phy_data[53]``), because the PHY minimum of −20 ps is set for func only.
-
-Flat timing passes with these ports as they are.
-The fixes are known and not yet run through ``make signoff``: a second buffer ahead of each pin buffer whose input edge is slower than 80 ps, in the top's ECO stage, and the PHY minimum of −20 ps in shift as well.
+- The top's ECO stage centres each partition edge on the same measure as flat timing (run r16), which took the worst boundary skew from 25.8 ps to 23.2 ps.
+- The ECO stage puts a second buffer ahead of every pin buffer whose partition pin keeps less than 2 ps of slew margin against the budget, which cleared the 18 budget misses at SS of release 1.0.
+- The PHY inputs have the func minimum of −20 ps in shift too, which cleared the 130 shift misses at FF.
+- The ECO stage times the clock pins at TT and buffers a register over 55 ps, which took the top's worst clock pin from 62.6 ps (run r17) to 35.2 ps.
+- ``make signoff`` judges its final verdict with ``scripts/verdict.sh``. Its earlier step failed every passing run, and r19 exited with status 1 for that reason alone.
 
 Hand-off views
 ==============
 
 ``make views`` builds the views of both levels from the final databases into ``build/views``, and *Threadfin-PCS hand-off* lists each view with the command that makes it.
-The views of this release were built by ``make views`` from r14's final databases, and their sizes are in runs/r14_views.txt.
+The views of this release were built by ``make views`` from r19's final databases, and their sizes are in runs/r19_views.txt.
 
 - ``pcs_lane_pair``: GDS, LEF abstract (open on M6 in the crossing band), Liberty at SS, TT and FF, netlist, SPEF, SDC for ``func`` and ``shift``, the pin file and the budget file.
 - ``threadfin_pcs``: GDS with the partition merged, LEF abstract with the M9 straps as supply pins, Liberty at SS, TT and FF, netlist, SPEF, SDC for ``func`` and ``shift``, and its pin file.
@@ -107,5 +109,5 @@ Known limits
 - Crosstalk, dynamic IR drop and current density were not analysed at either level.
 - About one crossing in five runs round the inner partition through the strips on M2 and M3 rather than over it on M6 (run r11). It meets timing and the slew limit, but it uses the strips that the die might want.
 - A pending lock that moves the block boundary during a short stop leaves the words in mid-block with the old boundary's header. The specification leaves that case open and no test reaches it.
-- The partition's two surviving mutants (a scrambler reset constant and the gearbox's SKP correction) and the top's one surviving control mutant are listed in the sign-off reports of run r14.
+- The partition's two surviving mutants (a scrambler reset constant and the gearbox's SKP correction) and the top's one surviving control mutant are listed in the sign-off reports of run r19.
 - The kit's ``make lvs`` does not run as installed. Sign-off's own LVS passed at both levels.
