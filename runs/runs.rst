@@ -330,5 +330,15 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - not judged
      - —
+   * - `r20 <r20_verdict_step.rst>`_
+     - ``5091240``
+     - both
+     - make signoff again on r19's databases at ``6b1a000``: SIGNOFF PASS at both levels, every script passes, exit status 0
+     - +149.3 (top)
+     - 0
+     - +33.1 (SS), +10.5 (FF) (top)
+     - 0
+     - 0
+     - as r19
 
 The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ and `r04 <r04_mutants.rst>`_.

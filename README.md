@@ -9,7 +9,7 @@ It is built as four identical hardened lane-pair partitions (`pcs_lane_pair`, tw
 Run r19, one `make signoff` from a clean checkout, built both levels to GDS with their ECO stages in 3 h 57 min.
 Both `pcs_lane_pair` (29 checks) and `threadfin_pcs` (30 checks) give **SIGNOFF PASS**, and every project script passes on the final layouts: flat timing of both levels at SS and FF in both modes, boundary skew (every partition edge within 23.2 ps), the partition budget check at all 1,408 ports, the IR sum (2.23% and 2.03% of 2.5%), scan shift, the four-state reset check, the floorplan checks, the cell count and the pin files.
 The design is therefore signed off by run r19, and release 1.1 (doc/release.rst) is built from it: `signoff run --release` passes at both levels on r19's databases, and `make views` rebuilt the hand-off views from them (runs/r19_views.txt).
-The run's own exit status was 1, from a fault in its final verdict step that has since been fixed (see Status).
+The run's own exit status was 1, from a fault in its final verdict step; with the step fixed, `make signoff` on the same databases ended with status 0 (run r20).
 
 ## Targets and results
 
@@ -54,8 +54,9 @@ It puts a second buffer ahead of every pin buffer whose partition pin keeps less
 Both fixes were tried first on r17's routed top (run r18, [runs/r18_eco_tt_and_margins.rst](runs/r18_eco_tt_and_margins.rst)), and r19 repeated that layout exactly.
 `signoff/pending` is empty.
 
-Open:
-- `make signoff` exited with status 1 in r19 although both verdicts and every script passed, because its last step compared the whole verdict line with `SIGNOFF PASS`. The step is now `scripts/verdict.sh`, which passes on r19's sign-off logs and fails on a case with one level failing. A `make signoff` with the fixed step has not been run.
+Closed after r19: `make signoff` exited with status 1 in r19 although both verdicts and every script passed, because its last step compared the whole verdict line with `SIGNOFF PASS`. The step is now `scripts/verdict.sh`, and run r20, `make signoff` again on r19's databases with the fixed step ([runs/r20_verdict_step.rst](runs/r20_verdict_step.rst)), ended with status 0 and the same figures.
+
+Open: nothing from the specification's targets.
 
 Noticed and left alone:
 - the partition's ECO stage gives the same overloaded gearbox net of lane 1 a BUFx16f in every run and routes the partition again, which costs about 35 minutes;
