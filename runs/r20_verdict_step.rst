@@ -1,6 +1,6 @@
-===================================================================
+=====================================================================
 r20: make signoff again on r19's layouts, with its verdict step fixed
-===================================================================
+=====================================================================
 
 Run r19 gave SIGNOFF PASS at both levels and passed every project script, yet ``make signoff`` ended with status 1.
 Its last step compared each level's whole verdict line with the bare words ``SIGNOFF PASS``, so no run could have passed it.
