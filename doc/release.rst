@@ -88,7 +88,7 @@ Changes since 1.0
 - The ECO stage puts a second buffer ahead of every pin buffer whose partition pin keeps less than 2 ps of slew margin against the budget, which cleared the 18 budget misses at SS of release 1.0.
 - The PHY inputs have the func minimum of −20 ps in shift too, which cleared the 130 shift misses at FF.
 - The ECO stage times the clock pins at TT and buffers a register over 55 ps, which took the top's worst clock pin from 62.6 ps (run r17) to 35.2 ps.
-- ``make signoff`` judges its final verdict with ``scripts/verdict.sh``. Its earlier step failed every passing run, and r19 exited with status 1 for that reason alone.
+- ``make signoff`` judges its final verdict with ``scripts/verdict.sh``. Its earlier step failed every passing run, and r19 exited with status 1 for that reason alone. With the new step, ``make signoff`` on r19's databases ended with status 0 (run r20).
 
 Hand-off views
 ==============
