@@ -467,7 +467,7 @@ This lets a PCIe lane follow an EIEOS at another offset until SDS, and an Ethern
 A pattern on the boundary that the lane already has changes nothing at all.
 A pattern on another boundary moves the lane there without a break in ``sts_lock``, without ``sts_error`` and without a count in ``LOCK_LOSSES``.
 The words that complete on the old boundary in words at the pins up to cycle v + 1 are still written, at p + 5.
-On the new boundary the lane starts as after a lock on the new pattern: its first written word follows `First written word`_, it is the lane's first word after a lock for the descrambler and the 256b/257b marker count, and the fault counts, SKP state, SDS state and flit count are cleared.
+On the new boundary the lane starts as after a lock on the new pattern: its first written word follows `First written word`_ and is the lane's first word after a lock for the 256b/257b marker count, the descrambler starts again from the pattern (see `Descrambling`_), and the fault counts, SKP state, SDS state and flit count are cleared.
 The words in between, those of the pattern's block on the new boundary, are never written.
 A header fault of the word at the pins in v − 1, or a SKP or marker fault of the word at the pins in v − 3, that costs lock is a normal loss, and the pattern is then not taken.
 
@@ -541,14 +541,16 @@ The keystream of a word is the sequence of s[22] over 64 steps from the state at
 Symbol j of a word is bits 8j + 7 to 8j, and when it is descrambled it is XORed with keystream bits 8j + 7 to 8j.
 After each word the state steps by 64, holds, or loads the lane's seed (``SEED0`` for local lane 0, ``SEED1`` for local lane 1), and a symbol that is written as received still counts in the 64 steps.
 
-Only the words that pass the gearbox (the written words and the dropped SKP words) act on the state.
-The state is the seed at the first written word after a lock.
-A lane that converts a pending lock without a break in its writing (see `Stop and pending lock`_) has no first written word, and its state carries on.
-Words that complete while ``ctl_stop`` is high neither step the state nor move the set phase below, so after a stop the descrambled words are wrong until the next EIEOS.
+The state follows the lane's stream, whether its words are written or not.
+After a lock or a pending lock, the lane follows every payload word on the pattern's block boundary from its first followed word on, which is the word that `First written word`_ gives for a lock on that pattern.
+Followed words include the dropped SKP words and the words that are not written because ``ctl_stop`` is high, because a pending lock has not converted yet, or because a flush discards them while a pending lock survives it.
+Only followed words act on the state, and at the first followed word the state is the seed, stepped over the words skipped after a flit-mode EIEOS (see below).
+Every written word is therefore descrambled as the link partner scrambled it, also after a stop and after a pending lock.
+A pattern that a locked lane takes on the boundary that it already has (see `Relock before the first mark`_) changes nothing, and every other lock and pending lock starts the following again.
 A mark is always written as received and steps the state.
 
 In 128b/130b the kind of an ordered set is symbol 0 of payload word 0 as received: 00h EIEOS, 1Eh TS1, 2Dh TS2, and any other value another set.
-Payload word 1 takes the kind of the last payload word 0 that passed the gearbox and was not a SKP, which is the word 0 of its own block unless a stop removed it.
+Payload word 1 takes the kind of the last followed payload word 0 that was not a SKP, which is the word 0 of its own block.
 
 .. list-table::
    :header-rows: 1
@@ -577,11 +579,13 @@ Payload word 1 takes the kind of the last payload word 0 that passed the gearbox
 
 Symbols 14 and 15 of a training set (6 and 7 of word 1) carry DC balance when they are 20h or DFh in TS1, or 08h or F7h in TS2.
 Such a symbol is written as received, and a symbol of any other value is descrambled.
-The first written word after a lock is payload word 0 of the block after the lock EIEOS, so the training sets and data that follow are written as sent for every offset and gap pattern.
+The first followed word is payload word 0 of the block after the lock EIEOS, so the training sets and data that follow are written as sent for every offset and gap pattern.
+A lane that converts a pending lock without a break in its writing (see `Stop and pending lock`_) and has moved its boundary writes the rest of the pattern's block before its first followed word, and descrambles those words with the state and header of the old boundary.
 
 In flit mode the words before SDS are 16-symbol ordered sets of two words, and the lane keeps a set phase that says whether a word is the first or the second of its set.
-The phase alternates with every word that passes until the end of an EIEOS or a SKP word restarts it.
-Before SDS means from the first written word after the lock up to and including the lane's first SDS.
+The phase alternates with every followed word until the end of an EIEOS or a SKP word restarts it.
+The SKP and SDS rules of `Marks and sidecar`_ are applied here to the followed words, so a stop that cuts a SKP ordered set changes what is written (see `Stop and pending lock`_) but not the state.
+Before SDS means from the first followed word up to and including the first followed SDS, which is the lane's first mark unless a stop kept it from being written.
 The rows are taken in order, and the first that fits decides.
 
 .. list-table::
@@ -620,17 +624,17 @@ The rows are taken in order, and the first that fits decides.
      - steps
      - first
 
-The eight 00h symbols must come from the word directly before, and at the first written word after a lock there is none.
+The eight 00h symbols must come from the word directly before, and at the first followed word there is none.
 
-Between the lock EIEOS and its first written word the lane skips k words (see `First written word`_).
+Between the lock EIEOS and its first followed word the lane skips k words (see `First written word`_).
 k is 1 for 1 ≤ b ≤ 62 and 2 for b of 0 or 63 when V is followed by a valid word in cycle v + 1, and one less when it is not.
 The lane takes the skipped words as words of an ordered set other than SKP, as they are in PCIe training, where a TS1 or TS2 follows every EIEOS.
-So at the first written word the state is the seed stepped k times by 64, and the word is a first word for k of 0 or 2 and a second word for k of 1.
+So at the first followed word the state is the seed stepped k times by 64, and the word is a first word for k of 0 or 2 and a second word for k of 1.
 A second word whose first word was skipped is taken as part of a training set, so symbols 0 to 5 are descrambled, and symbols 6 and 7 carry DC balance when they are 20h, DFh, 08h or F7h.
-For example, at full rate with b = 10 and a TS1 after the lock EIEOS, the first written word is the second word of that TS1, with the state at the seed stepped once.
-After a pending lock k is 0, so the words up to the next EIEOS are exact only when the first written word follows the EIEOS directly.
+For example, at full rate with b = 10 and a TS1 after the lock EIEOS, the first followed word is the second word of that TS1, with the state at the seed stepped once.
+A pending lock counts k in the same way, and its first followed word is the same word.
 
-In 64b/66b, output bit i is ``in[i] ^ in[i − 39] ^ in[i − 58]``, where ``in`` is the sequence of payload bits of the lane from its first written word after a lock, without the marker words, and bits ahead of that first word count as zero.
+In 64b/66b, output bit i is ``in[i] ^ in[i − 39] ^ in[i − 58]``, where ``in`` is the sequence of the lane's written payload bits from its first written word after a lock, without the marker words, and bits ahead of that first word count as zero.
 Marker words are written unchanged and do not enter the sequence.
 Data and control blocks are descrambled alike, bad headers included.
 
@@ -662,10 +666,10 @@ Flush
 * Words that complete in a word at the pins from cycle f − 3 up to the lane's next lock are discarded. They are not written, their faults are not counted in ``BAD_HEADERS``, ``LOCK_LOSSES`` or the fault counts, and ``sts_error`` does not pulse for them. Words up to cycle f − 4 are handled as usual (written at p + 5 and then lost with the ring, ``sts_error`` at p + 5 or p + 7 for a loss).
 * ``sts_lock`` is low from cycle f + 3, or from f + 2 when a bad header in the word of cycle f − 3 reaches ``LOSS_LIMIT``, and the flush itself does not pulse ``sts_error``.
 * The data path takes the mode on ``ctl_mode`` in cycle f.
-* The SDS state, flit count, fault counts, marker count, descrambler state and both ring pointers are cleared.
+* The SDS state, flit count, fault counts, marker count, 64b/66b descrambler history and both ring pointers are cleared.
 
 For a flush of several cycles, f is its first cycle.
-A flush does not touch the partition registers, the event counters, the register bus, the SRAM contents, the search window or a pending lock.
+A flush does not touch the partition registers, the event counters, the register bus, the SRAM contents, the search window, a pending lock or the PCIe descrambler state, which a pending lock goes on following through the flush.
 A ``ctl_flush`` in cycle v + 1 keeps the lane from taking the pattern seen with V as a lock, but not as a pending lock, which then survives the flush as usual.
 
 Stop and pending lock
@@ -675,6 +679,7 @@ A word at the pins in cycle t while ``ctl_stop`` is high in cycle t completes no
 A locked lane keeps its lock and its block boundary through the stop, and writes again from the first word at the pins after ``ctl_stop`` has fallen, 5 cycles after that word.
 For example, ``ctl_stop`` high in cycles 50 to 59 in flit mode at full rate leaves ``sts_ready`` low in cycles 55 to 64.
 The flit count and the 256b/257b block count advance only on words that pass, so they do not move during a stop.
+The descrambler follows the words of the stop (see `Descrambling`_).
 
 A lock pattern that the search sees while ``ctl_stop`` was high with V, or that an unlocked lane sees in a mode other than its data path's, is taken as a pending lock.
 The lane then drops any lock that it had (``sts_lock`` low from cycle v + 4, without ``sts_error``) and follows the new block boundary without writing.
@@ -690,11 +695,12 @@ The rule that a lane never writes the block of its lock pattern holds for every 
 If the pattern lies on the lane's old block boundary, every word carries the header of its block.
 If it moved the boundary, the payload words of the pattern's block that complete from cycle v + 2 on (in 256b/257b the last words of the marker block) are cut on the new boundary but carry the header of the last block that started on the old one, and their headers are not checked.
 From the next block start on the new boundary every header is right.
-In both cases the lane's counts and SDS state are cleared as at any new lock, but no written word counts as its first word after a lock (for the descrambler and the 256b/257b marker count), so a 256b/257b lane expects no marker until it has received one.
+In both cases the lane's counts and SDS state are cleared as at any new lock, but no written word counts as its first word after a lock for the 256b/257b marker count, so a 256b/257b lane expects no marker until it has received one.
+The descrambler starts again from the pattern as after any pending lock (see `Descrambling`_).
 
-A stop that starts before a new lock's first written word puts that word off to the first payload word that starts a block (any word in flit mode) and completes in a word at the pins after ``ctl_stop`` has fallen, as after a pending lock, and that word is the lane's first word after the lock (in 256b/257b, F of `Alignment markers in 256b/257b`_ is its block).
+A stop that starts before a new lock's first written word puts that word off to the first payload word that starts a block (any word in flit mode) and completes in a word at the pins after ``ctl_stop`` has fallen, as after a pending lock, and that word is the lane's first word after the lock for the 64b/66b history and the 256b/257b marker count (F of `Alignment markers in 256b/257b`_ is its block), while the PCIe descrambler follows the words of the stop.
 
-A stop that cuts a flit-mode SKP ordered set leaves the SKP rules of `Marks and sidecar`_ to the words that pass, as if the words at the pins during the stop had not been received.
+A stop that cuts a flit-mode SKP ordered set leaves the SKP rules of `Marks and sidecar`_ to the words that pass, as if the words at the pins during the stop had not been received, and the descrambler still follows the whole set.
 When the set's first word passed, the lane goes on dropping words after the stop while their symbol 0 is AAh, and the set ends with the first word whose symbol 0 is not, which is dropped when it is E1h and written otherwise.
 When the stop covered the first word, a later all-AAh word of the set starts a new set, whose placement is checked after SDS, and when only the set's last word passes it is written as data.
 

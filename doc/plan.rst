@@ -213,7 +213,9 @@ Descrambling
 PCIe modes use an additive scrambler with the polynomial x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1 in Galois form.
 For every scrambled bit the bit is XORed with s[22], and the state then advances as ``s = {s[21:0], 1'b0} ^ (s[22] ? 23'h210125 : 23'h0)``.
 The rules are those of the PCI Express Base Specification for 8.0 GT/s and above.
-The state is set to the lane's seed (registers ``SEED0`` and ``SEED1`` of its partition) after every EIEOS, and the first written word after a lock, the word after the lock EIEOS in 128b/130b, starts from the seed.
+The state is set to the lane's seed (registers ``SEED0`` and ``SEED1`` of its partition) after every EIEOS.
+From a lock or a pending lock on, the gearbox passes every payload word on the new boundary to the descrambler, also the words that a stop or an unconverted pending lock keeps from being written, so the state at every written word is the link partner's.
+The first of these followed words, the word after the lock EIEOS in 128b/130b, starts from the seed.
 Data blocks are descrambled whole, and TS1 and TS2 in symbols 1 to 13, and in symbols 14 and 15 unless those carry DC balance.
 EIEOS, SDS, SKP and other ordered sets are passed on as received.
 Every symbol steps the state except those of SKP ordered sets, so an ordered set that is passed on unchanged still moves the state by 64 bits a word, through the same network as a data word.
@@ -221,9 +223,10 @@ A per-symbol mask on the 64-bit keystream selects the descrambled symbols.
 
 Flit mode follows the same rules on the 16-symbol ordered sets that precede SDS.
 The lane knows the two words of a set by their order after the lock EIEOS, every EIEOS and every SKP ordered set, and after SDS it descrambles every word except SKP and SDS.
-At full rate the lane skips one or two words after the lock EIEOS before its first written word, and the block lock counts them from the pattern's offset and the next word's valid bit.
-The descrambler takes them as words of a training set and starts from the seed stepped once or twice, from a register that is loaded well before the first written word.
-Words that do not pass the gearbox do not step the state, so after a stop the descrambled words are wrong until the next EIEOS.
+At full rate the lane skips one or two words after the lock EIEOS before its first followed word, and the block lock counts them from the pattern's offset and the next word's valid bit.
+The count travels down the gearbox with the first followed word, and the descrambler takes the skipped words as words of a training set and starts from the seed stepped once or twice, from registers that hold those two states of the seed.
+A pattern on the boundary that the lane already has leaves the count and the following alone.
+The descrambler keeps its own copy of the flit-mode SKP and SDS state over the followed words, because the write path applies those rules only to the words that it writes.
 Threadfin-PCS interface, Descrambling, gives the word-by-word rules.
 
 64b/66b uses the self-synchronizing descrambler of x^58 + x^39 + 1.

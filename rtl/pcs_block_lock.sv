@@ -26,7 +26,7 @@ module pcs_block_lock (
   output logic [8:0]   search_pointer,
   output logic [1:0]   search_load_mode,
   output logic         relock,
-  output logic [1:0]   skipped,
+  output logic [1:0]   search_skipped,
   output logic [1:0]   lock_mode,
   output logic         locked,
   output logic         pending,
@@ -217,15 +217,9 @@ module pcs_block_lock (
   assign search_load = take_lock || take_pending;
 
   // Flit mode: words of the new boundary after the EIEOS that complete before the first word that
-  // the gearbox can deliver. The EIEOS ends in V-1 at offsets 0 and 1, and the word at G1 now is
+  // the gearbox takes on it. The EIEOS ends in V-1 at offsets 0 and 1, and the word at G1 now is
   // already past the load.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      skipped <= '0;
-    end else if (search_load) begin
-      skipped <= take_lock ? 2'(offset <= 6'd1) + 2'(in_valid) : 2'd0;
-    end
-  end
+  assign search_skipped = 2'(offset <= 6'd1) + 2'(in_valid);
   assign search_pointer = pointer_at;
   assign search_load_mode = match_mode;
 

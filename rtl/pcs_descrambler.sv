@@ -1,23 +1,27 @@
 // Stage D descrambler of one lane.
-// The PCIe modes run the additive Galois LFSR, which every EIEOS and the first written word after a lock
-// set to the seed. Every word but a SKP steps it by 64 bits, and a per-symbol mask leaves ordered-set
-// symbols as received. 64b/66b runs the self-synchronizing x^58 + x^39 + 1 descrambler over a history
-// of received payload bits that leaves out alignment markers. 256b/257b words pass unchanged.
+// The PCIe modes run the additive Galois LFSR over every word that the gearbox follows, written or not.
+// Every EIEOS sets it to the seed, and the first followed word after a lock starts from the seed stepped
+// over the words skipped after the lock EIEOS. Every word but a SKP steps it by 64 bits, and a per-symbol
+// mask leaves ordered-set symbols as received. 64b/66b runs the self-synchronizing x^58 + x^39 + 1
+// descrambler over a history of written payload bits that leaves out alignment markers. 256b/257b words
+// pass unchanged.
 module pcs_descrambler (
   input  logic        clk,
   input  logic        reset,
   input  logic        flush,
   input  logic        scan_en,
-  input  logic [1:0]  mode,
   input  logic [22:0] seed,
-  input  logic        word_valid,
   input  logic [63:0] word_data,
-  input  logic        word_block_start,
+  input  logic        word_valid,
   input  logic        word_first,
-  input  logic [1:0]  lock_skipped,
   input  logic        word_marker,
-  input  logic        ordered_set,
-  input  logic        lfsr_step,
+  input  logic        follow_valid,
+  input  logic        follow_first,
+  input  logic [1:0]  follow_skipped,
+  input  logic        follow_block_start,
+  input  logic        follow_skp,
+  input  logic        follow_ordered_set,
+  input  logic [1:0]  follow_mode,
   output logic [63:0] data
 );
 
@@ -67,6 +71,8 @@ module pcs_descrambler (
   localparam logic [22:0][22:0] ADVANCE_MASKS = advance_masks();
 
   logic        data_clk;
+  logic        pcie_mode;
+  logic        flit_mode;
   logic [22:0] lfsr_state;
   logic [22:0] lfsr_current;
   logic [22:0] lfsr_advanced;
@@ -74,6 +80,15 @@ module pcs_descrambler (
   logic        set_second;
   logic        set_second_current;
   logic        zeros_before;
+  logic        skp_run_before;
+  logic        skp_run;
+  logic        skp_start;
+  logic        skp_word;
+  logic        stream_before;
+  logic        data_stream;
+  logic        sds;
+  logic        ordered_set;
+  logic        lfsr_step;
   set_kind_t   set_kind;
   set_kind_t   symbol_kind;
   set_kind_t   kind_current;
@@ -90,11 +105,16 @@ module pcs_descrambler (
   logic [63:0] self_sync;
   logic [63:0] descrambled;
 
-  // Flit mode: state and set phase at the first written word, past the words that the front
-  // skipped after the lock EIEOS. They are registered, because the count is known several cycles
-  // before that word.
+  assign pcie_mode = !follow_mode[1];
+  assign flit_mode = follow_mode == 2'd1;
+
+  // Flit mode: state and set phase at the first followed word, past the one or two words that the
+  // front skipped after the lock EIEOS. The seed stepped once and twice are registered, because the
+  // seed changes only by a register write.
   logic [22:0] seed_once;
   logic [22:0] seed_twice;
+  logic [22:0] seed_after_one;
+  logic [22:0] seed_after_two;
   logic [22:0] first_state;
   logic        first_second;
 
@@ -104,20 +124,36 @@ module pcs_descrambler (
   end
 
   always_ff @(posedge clk) begin
-    if (mode != 2'd1 || lock_skipped == 2'd0) begin
-      first_state <= seed;
-    end else if (lock_skipped == 2'd1) begin
-      first_state <= seed_once;
-    end else begin
-      first_state <= seed_twice;
-    end
-    first_second <= mode == 2'd1 && lock_skipped[0];
+    seed_after_one <= seed_once;
+    seed_after_two <= seed_twice;
   end
 
-  // The first word after lock sees that state and a cleared history.
-  assign lfsr_current = word_first ? first_state : lfsr_state;
-  assign set_second_current = word_first ? first_second : set_second;
+  always_comb begin
+    if (!flit_mode || follow_skipped == 2'd0) begin
+      first_state = seed;
+    end else if (follow_skipped == 2'd1) begin
+      first_state = seed_after_one;
+    end else begin
+      first_state = seed_after_two;
+    end
+  end
+
+  assign first_second = flit_mode && follow_skipped[0];
+
+  // The first followed word after a lock sees that state, and the first written word a cleared history.
+  assign lfsr_current = follow_first ? first_state : lfsr_state;
+  assign set_second_current = follow_first ? first_second : set_second;
   assign history_current = word_first ? '0 : history;
+
+  // Flit-mode SKP ordered sets and SDS, as the followed words show them
+  assign skp_run = skp_run_before && !follow_first;
+  assign skp_start = !skp_run && word_data == {8{8'hAA}};
+  assign data_stream = stream_before && !follow_first;
+  assign sds = !skp_run && word_data == {{7{8'h55}}, 8'hE1};
+
+  assign skp_word = flit_mode ? skp_start || (skp_run && (word_data[7:0] == 8'hAA || word_data[7:0] == 8'hE1)) : follow_skp;
+  assign ordered_set = flit_mode ? sds || !data_stream : follow_ordered_set;
+  assign lfsr_step = follow_valid && pcie_mode && !skp_word;
 
   // PCIe keystream and 64-step advance
   for (genvar step = 0; step < 64; step++) begin : g_keystream
@@ -138,16 +174,16 @@ module pcs_descrambler (
     endcase
   end
 
-  assign first_in_set = mode == 2'd0 ? word_block_start : !set_second_current;
+  assign first_in_set = follow_mode == 2'd0 ? follow_block_start : !set_second_current;
   // A set whose first word was skipped after the lock is taken as a training set of either kind.
-  assign kind_current = first_in_set ? symbol_kind : word_first ? SET_TS1 : set_kind;
+  assign kind_current = first_in_set ? symbol_kind : follow_first ? SET_TS1 : set_kind;
 
   // Flit-mode EIEOS, a word of 00h symbols and then a word of FFh symbols. Both are matched without
   // the set phase, so an EIEOS puts the phase right even when the lock left it wrong.
   assign word_zeros = word_data == '0;
   assign word_ones = word_data == '1;
-  assign eieos_end = word_ones && zeros_before && !word_first;
-  assign seed_load = lfsr_step && ordered_set && (mode == 2'd0 ? kind_current == SET_EIEOS : eieos_end);
+  assign eieos_end = word_ones && zeros_before && !follow_first;
+  assign seed_load = lfsr_step && ordered_set && (flit_mode ? eieos_end : kind_current == SET_EIEOS);
 
   // Symbols 14 and 15 of a training set are sent raw when they carry DC balance.
   for (genvar index = 0; index < 2; index++) begin : g_dc_balance
@@ -157,7 +193,7 @@ module pcs_descrambler (
     assign symbol = word_data[48 + 8 * index +: 8];
     assign ts1_balance = symbol == 8'h20 || symbol == 8'hDF;
     assign ts2_balance = symbol == 8'h08 || symbol == 8'hF7;
-    assign dc_balance[index] = (word_first && !first_in_set) ? ts1_balance || ts2_balance
+    assign dc_balance[index] = (follow_first && !first_in_set) ? ts1_balance || ts2_balance
                              : kind_current == SET_TS1 ? ts1_balance : ts2_balance;
   end
 
@@ -165,7 +201,7 @@ module pcs_descrambler (
   always_comb begin
     if (!ordered_set) begin
       symbol_scrambled = '1;
-    end else if (word_marker || (mode == 2'd1 && (word_zeros || eieos_end))) begin
+    end else if (flit_mode && (sds || word_zeros || eieos_end)) begin
       symbol_scrambled = '0;
     end else if (kind_current != SET_TS1 && kind_current != SET_TS2) begin
       symbol_scrambled = '0;
@@ -192,7 +228,7 @@ module pcs_descrambler (
   end
 
   always_comb begin
-    case (mode)
+    case (follow_mode)
       2'd2: descrambled = word_marker ? word_data : self_sync;
       2'd3: descrambled = word_data;
       default: descrambled = word_data ^ keystream_used;
@@ -202,7 +238,7 @@ module pcs_descrambler (
   // D stage registers
   pcs_clock_gate u_data_gate (
     .clk(clk),
-    .enable(word_valid || reset || flush),
+    .enable(follow_valid || reset || flush),
     .test_enable(scan_en),
     .gated_clk(data_clk)
   );
@@ -210,13 +246,26 @@ module pcs_descrambler (
   always_ff @(posedge data_clk) begin
     if (reset || flush) begin
       data <= '0;
+      history <= '0;
+    end else begin
+      data <= descrambled;
+      if (word_valid) begin
+        history <= word_marker ? history_current : word_data[63:6];
+      end
+    end
+  end
+
+  // A flush leaves the PCIe state alone, because a pending lock keeps following its boundary
+  // through the flush, and any other lock starts it anew.
+  always_ff @(posedge data_clk) begin
+    if (reset) begin
       lfsr_state <= '0;
       set_second <= 1'b0;
       set_kind <= SET_OTHER;
       zeros_before <= 1'b0;
-      history <= '0;
-    end else begin
-      data <= descrambled;
+      skp_run_before <= 1'b0;
+      stream_before <= 1'b0;
+    end else if (follow_valid) begin
       if (seed_load) begin
         lfsr_state <= seed;
       end else if (lfsr_step) begin
@@ -231,7 +280,8 @@ module pcs_descrambler (
         set_kind <= kind_current;
       end
       zeros_before <= word_zeros;
-      history <= word_marker ? history_current : word_data[63:6];
+      skp_run_before <= flit_mode && (skp_run ? word_data[7:0] == 8'hAA : skp_start);
+      stream_before <= flit_mode && (data_stream || sds);
     end
   end
 

@@ -2,7 +2,8 @@
 // next input word's first bit within the current block, and for every valid word it becomes
 // (p + 64) mod L in one cycle (G1), which also decides whether a payload word ends in that word
 // and where it starts. G2 selects the byte and G3 the bit from the last two words plus one bit,
-// and the header and block start are split off on the way.
+// and the header and block start are split off on the way. Beside the written words, every payload
+// word on the boundary of a lock or pending lock is followed down to the descrambler, also in a stop.
 module pcs_gearbox (
   input  logic        clk,
   input  logic        reset,
@@ -19,6 +20,7 @@ module pcs_gearbox (
   input  logic        search_load,
   input  logic [8:0]  search_pointer,
   input  logic [1:0]  search_mode,
+  input  logic [1:0]  search_skipped,
   input  logic        relock,
   input  logic        skp_step,
   input  logic [8:0]  skp_pointer,
@@ -36,7 +38,14 @@ module pcs_gearbox (
   output logic [1:0]  word_header,
   output logic        word_block_start,
   output logic        word_skp,
-  output logic        word_first
+  output logic        word_first,
+  output logic        follow_valid,
+  output logic        follow_first,
+  output logic [1:0]  follow_skipped,
+  output logic        follow_block_start,
+  output logic        follow_skp,
+  output logic        follow_ordered_set,
+  output logic [1:0]  follow_mode
 );
 
   // Per-mode constants: room is L - 64, last is the block bit that ends the last payload word
@@ -76,6 +85,7 @@ module pcs_gearbox (
   logic [8:0] load_pointer;
   logic [8:0] load_room;
   logic [8:0] load_last;
+  logic [1:0] load_skipped;
   logic       skp_load;
 
   assign skp_load = skp_step && !clear && !(load_valid && load_search);
@@ -88,6 +98,7 @@ module pcs_gearbox (
       load_pointer <= '0;
       load_room <= '0;
       load_last <= '0;
+      load_skipped <= '0;
     end else if (search_load) begin
       load_valid <= 1'b1;
       load_search <= 1'b1;
@@ -95,6 +106,7 @@ module pcs_gearbox (
       load_pointer <= search_pointer;
       load_room <= mode_room(search_mode);
       load_last <= mode_last(search_mode);
+      load_skipped <= search_skipped;
     end else if (skp_load) begin
       load_valid <= 1'b1;
       load_search <= 1'b0;
@@ -180,6 +192,42 @@ module pcs_gearbox (
   // lane writes the rest of the block from the first word after the stop.
   assign header_take = payload_ready && payload_first && run && !loss && !flush;
 
+  // Follow path: from the first payload word after a lock or pending lock that starts a block, every
+  // word on the boundary goes on to the descrambler, written or not, so that its state is right at
+  // every written word. A pattern that stayed on the boundary starts nothing, and the count of words
+  // skipped after the pattern travels with the first word.
+  logic       fresh_load;
+  logic       follow_pending;
+  logic       follow_first_now;
+  logic       follow;
+  logic       follow_start;
+  logic [1:0] follow_skipped_held;
+  logic [1:0] skipped_now;
+
+  assign fresh_load = load_valid && load_search && !stayed;
+  assign follow_first_now = follow_pending || fresh_load;
+  assign follow = deliver || (payload_ready && tracking && (payload_first || !follow_first_now));
+  assign follow_start = follow && payload_first && follow_first_now;
+  assign skipped_now = fresh_load ? load_skipped : follow_skipped_held;
+
+  always_ff @(posedge clk) begin
+    if (reset || !tracking) begin
+      follow_pending <= 1'b1;
+    end else if (follow_start) begin
+      follow_pending <= 1'b0;
+    end else if (fresh_load) begin
+      follow_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      follow_skipped_held <= '0;
+    end else if (fresh_load) begin
+      follow_skipped_held <= load_skipped;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || !run) begin
       first_pending <= 1'b1;
@@ -196,6 +244,9 @@ module pcs_gearbox (
   logic       g1_block_start;
   logic       g1_first;
   logic [1:0] g1_mode;
+  logic       g1_follow;
+  logic       g1_follow_first;
+  logic [1:0] g1_skipped;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -205,6 +256,9 @@ module pcs_gearbox (
       g1_block_start <= 1'b0;
       g1_first <= 1'b0;
       g1_mode <= '0;
+      g1_follow <= 1'b0;
+      g1_follow_first <= 1'b0;
+      g1_skipped <= '0;
     end else begin
       g1_ready <= deliver;
       g1_header <= header_take;
@@ -212,6 +266,9 @@ module pcs_gearbox (
       g1_block_start <= payload_first;
       g1_first <= first_now;
       g1_mode <= mode;
+      g1_follow <= follow;
+      g1_follow_first <= follow_start;
+      g1_skipped <= skipped_now;
     end
   end
 
@@ -233,10 +290,14 @@ module pcs_gearbox (
   logic        g2_first;
   logic        g2_skp;
   logic [1:0]  g2_mode;
+  logic        g2_follow;
+  logic        g2_follow_first;
+  logic [1:0]  g2_skipped;
   logic [72:0] coarse;
 
+  // Every written word and every taken header is also followed
   always_ff @(posedge clk) begin
-    if (g1_ready || g1_header) begin
+    if (g1_follow) begin
       coarse <= window[{2'd0, g1_shift[5:3], 3'd0} +: 73];
     end
   end
@@ -250,6 +311,9 @@ module pcs_gearbox (
       g2_first <= 1'b0;
       g2_skp <= 1'b0;
       g2_mode <= '0;
+      g2_follow <= 1'b0;
+      g2_follow_first <= 1'b0;
+      g2_skipped <= '0;
     end else begin
       g2_valid <= g1_ready && !loss && !flush;
       g2_header <= g1_header && !loss && !flush;
@@ -258,6 +322,9 @@ module pcs_gearbox (
       g2_first <= g1_first;
       g2_skp <= skp_step && skp_block;
       g2_mode <= g1_mode;
+      g2_follow <= g1_follow;
+      g2_follow_first <= g1_follow_first;
+      g2_skipped <= g1_skipped;
     end
   end
 
@@ -281,7 +348,7 @@ module pcs_gearbox (
   assign header_bad = header_seen && field[0] == field[1];
 
   always_ff @(posedge clk) begin
-    if (g2_valid) begin
+    if (g2_follow) begin
       word_data <= field[65:2];
     end
   end
@@ -300,6 +367,28 @@ module pcs_gearbox (
       word_first <= g2_deliver && g2_first;
       if (g2_header && !loss && !flush) begin
         word_header <= header_now;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      follow_valid <= 1'b0;
+      follow_first <= 1'b0;
+      follow_skipped <= '0;
+      follow_block_start <= 1'b0;
+      follow_skp <= 1'b0;
+      follow_ordered_set <= 1'b0;
+      follow_mode <= '0;
+    end else begin
+      follow_valid <= g2_follow;
+      follow_first <= g2_follow && g2_follow_first;
+      follow_skipped <= g2_skipped;
+      follow_block_start <= g2_follow && g2_block_start;
+      follow_skp <= g2_follow && g2_skp;
+      follow_mode <= g2_mode;
+      if (g2_follow && g2_block_start) begin
+        follow_ordered_set <= header_now == 2'b01;
       end
     end
   end

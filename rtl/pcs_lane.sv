@@ -39,10 +39,14 @@ module pcs_lane #(
   logic        word_block_start;
   logic        word_skp;
   logic        word_first;
-  logic [1:0]  lock_skipped;
+  logic        follow_valid;
+  logic        follow_first;
+  logic [1:0]  follow_skipped;
+  logic        follow_block_start;
+  logic        follow_skp;
+  logic        follow_ordered_set;
+  logic [1:0]  follow_mode;
   logic        word_marker;
-  logic        ordered_set;
-  logic        lfsr_step;
   logic        write_enable;
   logic [4:0]  write_side;
   logic [63:0] write_data;
@@ -73,8 +77,14 @@ module pcs_lane #(
     .word_block_start(word_block_start),
     .word_skp(word_skp),
     .word_first(word_first),
+    .follow_valid(follow_valid),
+    .follow_first(follow_first),
+    .follow_skipped(follow_skipped),
+    .follow_block_start(follow_block_start),
+    .follow_skp(follow_skp),
+    .follow_ordered_set(follow_ordered_set),
+    .follow_mode(follow_mode),
     .locked(locked),
-    .lock_skipped(lock_skipped),
     .lock_lost(lock_lost),
     .bad_header(bad_header)
   );
@@ -95,8 +105,6 @@ module pcs_lane #(
     .word_skp(word_skp),
     .word_first(word_first),
     .word_marker(word_marker),
-    .ordered_set(ordered_set),
-    .lfsr_step(lfsr_step),
     .write_enable(write_enable),
     .write_side(write_side),
     .status_ready(status_ready),
@@ -110,16 +118,18 @@ module pcs_lane #(
     .reset(reset),
     .flush(flush),
     .scan_en(scan_en),
-    .mode(path_mode),
     .seed(seed),
-    .word_valid(word_valid),
     .word_data(word_data),
-    .word_block_start(word_block_start),
+    .word_valid(word_valid),
     .word_first(word_first),
-    .lock_skipped(lock_skipped),
     .word_marker(word_marker),
-    .ordered_set(ordered_set),
-    .lfsr_step(lfsr_step),
+    .follow_valid(follow_valid),
+    .follow_first(follow_first),
+    .follow_skipped(follow_skipped),
+    .follow_block_start(follow_block_start),
+    .follow_skp(follow_skp),
+    .follow_ordered_set(follow_ordered_set),
+    .follow_mode(follow_mode),
     .data(write_data)
   );
 

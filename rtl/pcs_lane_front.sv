@@ -19,8 +19,14 @@ module pcs_lane_front (
   output logic        word_block_start,
   output logic        word_skp,
   output logic        word_first,
+  output logic        follow_valid,
+  output logic        follow_first,
+  output logic [1:0]  follow_skipped,
+  output logic        follow_block_start,
+  output logic        follow_skp,
+  output logic        follow_ordered_set,
+  output logic [1:0]  follow_mode,
   output logic        locked,
-  output logic [1:0]  lock_skipped,
   output logic        lock_lost,
   output logic        bad_header
 );
@@ -40,6 +46,7 @@ module pcs_lane_front (
   logic         search_load;
   logic [8:0]   search_pointer;
   logic [1:0]   search_load_mode;
+  logic [1:0]   search_skipped;
   logic         relock;
   logic         stayed;
   logic [1:0]   lock_mode;
@@ -79,7 +86,7 @@ module pcs_lane_front (
     .search_pointer(search_pointer),
     .search_load_mode(search_load_mode),
     .relock(relock),
-    .skipped(lock_skipped),
+    .search_skipped(search_skipped),
     .lock_mode(lock_mode),
     .locked(locked),
     .pending(pending),
@@ -106,6 +113,7 @@ module pcs_lane_front (
     .search_load(search_load),
     .search_pointer(search_pointer),
     .search_mode(search_load_mode),
+    .search_skipped(search_skipped),
     .relock(relock),
     .skp_step(skp_step),
     .skp_pointer(skp_pointer),
@@ -123,7 +131,14 @@ module pcs_lane_front (
     .word_header(word_header),
     .word_block_start(word_block_start),
     .word_skp(word_skp),
-    .word_first(word_first)
+    .word_first(word_first),
+    .follow_valid(follow_valid),
+    .follow_first(follow_first),
+    .follow_skipped(follow_skipped),
+    .follow_block_start(follow_block_start),
+    .follow_skp(follow_skp),
+    .follow_ordered_set(follow_ordered_set),
+    .follow_mode(follow_mode)
   );
 
   pcs_skp_tracker u_skp_tracker (

@@ -1,5 +1,5 @@
 // Stage D of one lane compares every raw payload word against SDS, alignment marker and flit-mode SKP,
-// and the result steers the descrambler, builds the sidecar bits and decides whether the word is written.
+// and the result builds the sidecar bits and decides whether the word is written.
 // In flit mode the written words after SDS are counted modulo 4 to place flits and check SKP placement,
 // and in 256b/257b the marker spacing is checked. Too many faults in a row drop the lane's lock.
 // The first word after a lock sees all of this state cleared, also when the lock moved to another
@@ -20,8 +20,6 @@ module pcs_marker_detect (
   input  logic        word_skp,
   input  logic        word_first,
   output logic        word_marker,
-  output logic        ordered_set,
-  output logic        lfsr_step,
   output logic        write_enable,
   output logic [4:0]  write_side,
   output logic        status_ready,
@@ -30,7 +28,6 @@ module pcs_marker_detect (
   output logic        sds_seen
 );
 
-  logic        pcie_mode;
   logic        flit_mode;
   logic        sds_pattern;
   logic        skp_pattern;
@@ -65,7 +62,6 @@ module pcs_marker_detect (
   logic        am_seen_q;
   logic        dropping_q;
 
-  assign pcie_mode = !mode[1];
   assign flit_mode = mode == 2'd1;
 
   // Raw patterns
@@ -97,10 +93,6 @@ module pcs_marker_detect (
   end
 
   assign word_marker = sds || am;
-
-  // PCIe descrambler control
-  assign ordered_set = flit_mode ? sds || !sds_found : word_header == 2'b01;
-  assign lfsr_step = word_valid && pcie_mode && !word_skp && !flit_skp;
 
   // Lock faults, LOSS_LIMIT 0 counts as 1
   assign fault_limit = loss_limit == 4'd0 ? 4'd1 : loss_limit;
