@@ -106,14 +106,20 @@ module pcs_lane_pair_model #(
   bit sds_seen [2];
   int flit_count [2];
   bit in_skp [2];
+  logic [57:0] eth_history [2];
+
+  // PCIe descrambler. From a lock or a pending lock it follows every payload word of the new boundary that
+  // completes from v + 2 on, written or not, with its own SKP and SDS state.
+  int follow_from [2];
+  bit followed [2];
+  int lock_skipped [2];
   logic [22:0] lfsr [2];
   logic [7:0] set_kind [2];
   int set_word [2];
   logic [63:0] last_word [2];
   bit set_either [2];
-  int lock_skipped [2];
-  bit skip_counting [2];
-  logic [57:0] eth_history [2];
+  bit follow_skp [2];
+  bit follow_sds [2];
 
   // Relock before the first mark. A lane takes a new pattern while it has no mark later than four cycles
   // after the decision of its lock. Words of the old boundary up to v + 1 are still written, unchecked, and the
@@ -295,18 +301,113 @@ module pcs_lane_pair_model #(
       mark_count[l]++;
   endfunction
 
+  // First followed word: the seed, stepped over the words skipped after a flit-mode EIEOS, which are taken as
+  // the start of a training set
+  function automatic void start_following(int l, logic [1:0] mode);
+    followed[l] = 1;
+    lfsr[l] = seed[l];
+    follow_skp[l] = 0;
+    follow_sds[l] = 0;
+    last_word[l] = '1;
+    set_either[l] = 0;
+    set_word[l] = 0;
+    if (mode == 2'd1) begin
+      repeat (lock_skipped[l])
+        void'(pcie_descramble(l, '0, 8'h00));
+      set_word[l] = lock_skipped[l] % 2;
+      set_either[l] = set_word[l] == 1;
+    end
+    if ($test$plusargs("trace_model"))
+      $display("MODEL %0d: lane %0d follows from %0d words after the lock pattern", now + 1, l,
+               mode == 2'd1 ? lock_skipped[l] : 0);
+  endfunction
+
+  // One PCIe payload word through the descrambler, as written when it is written
+  function automatic logic [63:0] pcie_follow(int l, logic [1:0] mode, int k, logic [63:0] data, logic [1:0] header,
+                                              bit skp);
+    logic [63:0] plain;
+    if (mode == 2'd0) begin
+      if (skp)
+        return data;
+      if (k == 0)
+        set_kind[l] = data[7:0];
+      if (header != 2'b01)
+        plain = pcie_descramble(l, data);
+      else
+        plain = pcie_descramble(l, data, set_symbols(set_kind[l], k, data));
+      // each word of an EIEOS leaves the seed
+      if (header == 2'b01 && set_kind[l] == 8'h00)
+        lfsr[l] = seed[l];
+      return plain;
+    end
+
+    // flit mode: SKP sets hold the state and restart the set phase
+    if (follow_skp[l]) begin
+      last_word[l] = data;
+      if (data[7:0] == 8'hAA)
+        return data;
+      follow_skp[l] = 0;
+      if (data[7:0] == 8'hE1)
+        return data;
+    end
+    if (data == SKP_WORD) begin
+      follow_skp[l] = 1;
+      set_word[l] = 0;
+      set_either[l] = 0;
+      last_word[l] = data;
+      return data;
+    end
+    if (data == SDS_WORD) begin
+      follow_sds[l] = 1;
+      plain = pcie_descramble(l, data, 8'h00);
+      set_word[l] = 1 - set_word[l];
+    end else if (follow_sds[l])
+      plain = pcie_descramble(l, data);
+    else if (data == '0) begin
+      if (set_word[l] == 0)
+        set_kind[l] = 8'h00;
+      plain = pcie_descramble(l, data, 8'h00);
+      set_word[l] = 1 - set_word[l];
+    end else if (data == '1 && last_word[l] == '0) begin
+      // end of an EIEOS
+      plain = data;
+      lfsr[l] = seed[l];
+      set_word[l] = 0;
+    end else begin
+      // 16-symbol ordered sets, two words each
+      if (set_word[l] == 0)
+        set_kind[l] = data[7:0];
+      plain = pcie_descramble(l, data, set_symbols(set_kind[l], set_word[l], data, set_either[l]));
+      set_word[l] = 1 - set_word[l];
+    end
+    set_either[l] = 0;
+    last_word[l] = data;
+    return plain;
+  endfunction
+
   // Payload word k of the current block, complete in a word at the pins in cycle p
   function automatic void take_word(int l, int k, logic [63:0] data, logic [1:0] header, bit skp, int p, bit stopped);
     logic [1:0] mode;
+    logic [63:0] plain;
+    bit writes;
     mode = gb_mode[l];
+    plain = data;
+    writes = run_on[l] && p >= write_from[l] && !stopped;
 
-    // flit words after the lock EIEOS that complete ahead of the first written word
-    if (run_on[l] && skip_counting[l] && !started[l] && p < write_from[l] && mode == 2'd1)
-      lock_skipped[l]++;
+    // PCIe descrambler. A locked lane that converted a pending lock without a break writes the words ahead of
+    // the first followed word with the state that it had.
+    if (mode <= 2'd1 && (run_on[l] || pending[l])) begin
+      if (!followed[l] && p >= follow_from[l] && (mode == 2'd1 || (k == 0 && !skp)))
+        start_following(l, mode);
+      else if (!followed[l] && p < follow_from[l] && mode == 2'd1)
+        lock_skipped[l]++;
+      if (followed[l] || writes)
+        plain = pcie_follow(l, mode, k, data, header, skp);
+    end
 
     // First written word: starts a block, completes at write_from or later, not stopped. Words ahead of it
     // are neither checked nor counted.
-    if (!run_on[l] || p < write_from[l] || stopped)
+    if (!writes)
       return;
     if (k == 0)
       header_open[l] = 0;
@@ -337,37 +438,16 @@ module pcs_lane_pair_model #(
         end
         if (skp)
           return;
-        if (!started[l])
-          lfsr[l] = seed[l];
-        if (k == 0)
-          set_kind[l] = data[7:0];
         if (header == 2'b01 && k == 0 && data == SDS_WORD) begin
           sds_seen[l] = 1;
-          write_word(l, pcie_descramble(l, data, 8'h00), {1'b1, 1'b0, 1'b1, header});
-        end else if (header != 2'b01)
-          write_word(l, pcie_descramble(l, data), {1'b0, 1'b0, k == 0, header});
-        else
-          write_word(l, pcie_descramble(l, data, set_symbols(set_kind[l], k, data)), {1'b0, 1'b0, k == 0, header});
-        // each word of an EIEOS leaves the seed
-        if (header == 2'b01 && set_kind[l] == 8'h00)
-          lfsr[l] = seed[l];
+          write_word(l, plain, {1'b1, 1'b0, 1'b1, header});
+        end else
+          write_word(l, plain, {1'b0, 1'b0, k == 0, header});
       end
 
+      // SKP and SDS rules over the written words
       2'd1: begin
-        // The lane takes its skipped words as a training set, so it starts k words into one. A SKP set at the
-        // first word after them is dropped whole and restarts the set phase.
-        if (!started[l] && !in_skp[l]) begin
-          lfsr[l] = seed[l];
-          repeat (lock_skipped[l])
-            void'(pcie_descramble(l, '0, 8'h00));
-          set_word[l] = lock_skipped[l] % 2;
-          set_either[l] = set_word[l] == 1;
-          last_word[l] = '1;
-          if ($test$plusargs("trace_model"))
-            $display("MODEL %0d: lane %0d starts %0d words after the lock EIEOS", now + 1, l, lock_skipped[l]);
-        end
         if (in_skp[l]) begin
-          last_word[l] = data;
           if (data[7:0] == 8'hAA)
             return;
           in_skp[l] = 0;
@@ -376,9 +456,6 @@ module pcs_lane_pair_model #(
         end
         if (data == SKP_WORD) begin
           in_skp[l] = 1;
-          set_word[l] = 0;
-          set_either[l] = 0;
-          last_word[l] = data;
           if (sds_seen[l]) begin
             if (flit_count[l] == 0)
               skp_run[l] = 0;
@@ -393,35 +470,15 @@ module pcs_lane_pair_model #(
         if (data == SDS_WORD) begin
           sds_seen[l] = 1;
           flit_count[l] = 0;
-          set_word[l] = 1 - set_word[l];
-          write_word(l, pcie_descramble(l, data, 8'h00), 5'b10100);
+          write_word(l, plain, 5'b10100);
         end else if (sds_seen[l]) begin
           bit flit_start;
           flit_start = flit_count[l] == 0;
           flit_count[l] = (flit_count[l] + 1) % 4;
-          write_word(l, pcie_descramble(l, data), {1'b0, flit_start, 3'b100});
-        end else if (data == '0) begin
-          if (set_word[l] == 0)
-            set_kind[l] = 8'h00;
-          write_word(l, pcie_descramble(l, data, 8'h00), 5'b00100);
-          set_word[l] = 1 - set_word[l];
-        end else if (data == '1 && last_word[l] == '0) begin
-          // end of an EIEOS
-          write_word(l, data, 5'b00100);
-          lfsr[l] = seed[l];
-          set_word[l] = 0;
-        end else begin
-          // 16-symbol ordered sets, two words each
-          if (set_word[l] == 0)
-            set_kind[l] = data[7:0];
-          write_word(l, pcie_descramble(l, data, set_symbols(set_kind[l], set_word[l], data, set_either[l])),
-                     5'b00100);
-          set_word[l] = 1 - set_word[l];
-        end
-        set_either[l] = 0;
-        last_word[l] = data;
+          write_word(l, plain, {1'b0, flit_start, 3'b100});
+        end else
+          write_word(l, plain, 5'b00100);
       end
-
       2'd2: begin
         if (!unchecked[l] && (header == 2'b00 || header == 2'b11)) begin
           bad_count_up[l] = 1;
@@ -615,7 +672,10 @@ module pcs_lane_pair_model #(
     last_word[l] = '1;
     set_either[l] = 0;
     lock_skipped[l] = 0;
-    skip_counting[l] = 0;
+    followed[l] = 0;
+    follow_from[l] = LONG_AGO;
+    follow_skp[l] = 0;
+    follow_sds[l] = 0;
     clear_counts(l);
     for (int i = 0; i < DESKEW_DEPTH; i++)
       ring_side[l][i] = '0;
@@ -669,6 +729,14 @@ module pcs_lane_pair_model #(
       $display("MODEL %0d: lane %0d relocks, V in cycle %0d, at stream bit %0d", now + 1, l, t - 2, first);
   endfunction
 
+  // A lock or pending lock decided in cycle t = v + 2. The count of skipped words starts at the pattern, whose
+  // own two flit-mode words are not counted.
+  function automatic void follow_again(int l, int t);
+    followed[l] = 0;
+    follow_from[l] = t;
+    lock_skipped[l] = -2;
+  endfunction
+
   // The new boundary takes over at the first word from v + 2 on
   function automatic void switch_boundary(int l);
     switch_pending[l] = 0;
@@ -678,8 +746,7 @@ module pcs_lane_pair_model #(
     write_from[l] = switch_from[l];
     started[l] = 0;
     header_open[l] = 0;
-    lock_skipped[l] = -2;
-    skip_counting[l] = 1;
+    follow_again(l, switch_from[l]);
     clear_counts(l);
     boundary(l, switch_first[l], switch_mode[l]);
   endfunction
@@ -713,9 +780,7 @@ module pcs_lane_pair_model #(
         unchecked[l] = 0;
         lock_cycle[l] = now;
         marked_at[l] = -1;
-        // the boundary starts at the EIEOS, whose own two words are not counted
-        lock_skipped[l] = -2;
-        skip_counting[l] = 1;
+        follow_again(l, now);
         clear_counts(l);
         boundary(l, first, mode);
         schedule_lock(l, now + 2, 1);
@@ -739,6 +804,7 @@ module pcs_lane_pair_model #(
         pending[l] = 1;
         pending_mode[l] = mode;
         pending_from[l] = now + 1;
+        follow_again(l, now);
         if ($test$plusargs("trace_model"))
           $display("MODEL %0d: lane %0d takes a pending lock, V in cycle %0d, %0s", now + 1, l, now - 2,
                    unlocked ? "unlocked" : "locked");
@@ -772,8 +838,6 @@ module pcs_lane_pair_model #(
         write_from[l] = now - 1;
         started[l] = 0;
       end
-      lock_skipped[l] = 0;
-      skip_counting[l] = 0;
       schedule_lock(l, now + 2, 1);
       lock_count[l]++;
       conversion_count[l]++;
