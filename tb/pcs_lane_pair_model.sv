@@ -693,13 +693,17 @@ module pcs_lane_pair_model #(
     write_side[l] = '0;
   endfunction
 
+  // A flush in v + 1 keeps the pattern seen with V from being taken as a lock, but not as a pending lock
   function automatic void flush_lane(int l);
+    int slot;
     run_on[l] = 0;
     if (!pending[l])
       gb_on[l] = 0;
     clear_counts(l);
     schedule_lock(l, now + 2, 0);
-    found[l][(now - 2) % 4] = 0;
+    slot = (now - 2) % 4;
+    if (!found_stop[l][slot] && found_mode[l][slot] == path_mode)
+      found[l][slot] = 0;
   endfunction
 
   // A loss that a lock decided in the cycle before it ends, as if it had not happened
@@ -769,7 +773,11 @@ module pcs_lane_pair_model #(
       unlocked = !lock_n[l];
       mode = found_mode[l][slot];
       first = 64 * (found_word[l][slot] - 3) + 63 + found_offset[l][slot];
-      if (unlocked && !found_stop[l][slot] && path_mode == mode && loss_at[l] != now) begin
+      // a pending lock takes no newer pattern, also in the cycle of its conversion below
+      if (pending[l]) begin
+        if ($test$plusargs("trace_model"))
+          $display("MODEL %0d: lane %0d holds a pending lock and ignores V in cycle %0d", now + 1, l, now - 2);
+      end else if (unlocked && !found_stop[l][slot] && path_mode == mode && loss_at[l] != now) begin
         if (loss_at[l] == now + 1)
           cancel_loss(l);
         run_on[l] = 1;
