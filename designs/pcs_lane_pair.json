@@ -50,7 +50,7 @@
       "+test=reset,pcie_relock",
       "+test=lock,disable_faults",
       "+test=disable,disabled_pattern",
-      "+test=stop"
+      "+test=stop,scramble_stop"
     ]
   },
   "spec": "doc/plan.rst",

@@ -77,6 +77,9 @@ package pcs_lane_pair_tb_pkg;
     bit record;
     logic [63:0] sent[$];
     unit_kind_e sent_kind[$];
+    longint sent_end[$];
+    bit sent_start[$];
+    int driven_at[longint];
 
     unit_t queued[$];
     logic [1023:0] buffer;
@@ -213,11 +216,21 @@ package pcs_lane_pair_tb_pkg;
       return line;
     endfunction
 
-    function void keep_sent(logic [63:0] word, unit_kind_e kind);
+    // A kept word ends at bit last_bit of its unit, and starts a block unless it is 128b/130b payload word 1
+    function void keep_sent(logic [63:0] word, unit_kind_e kind, int last_bit);
       if (!record)
         return;
       sent.push_back(word);
       sent_kind.push_back(kind);
+      sent_end.push_back((bits_queued + last_bit) / 64);
+      sent_start.push_back(mode != 0 || last_bit == 65);
+    endfunction
+
+    function void forget_sent();
+      sent.delete();
+      sent_kind.delete();
+      sent_end.delete();
+      sent_start.delete();
     endfunction
 
     function logic [63:0] eth_scramble(logic [63:0] p);
@@ -321,11 +334,11 @@ package pcs_lane_pair_tb_pkg;
                 put(bits, length, line[0], 64);
                 put(bits, length, line[1], 64);
                 if (u.kind inside {U_TS, U_DATA}) begin
-                  keep_sent(plain[63:0], u.kind);
-                  keep_sent(plain[127:64], u.kind);
+                  keep_sent(plain[63:0], u.kind, 65);
+                  keep_sent(plain[127:64], u.kind, 129);
                 end else if (u.kind != U_BAD) begin
-                  keep_sent(line[0], u.kind);
-                  keep_sent(line[1], u.kind);
+                  keep_sent(line[0], u.kind, 65);
+                  keep_sent(line[1], u.kind, 129);
                 end
               end
             end
@@ -338,25 +351,25 @@ package pcs_lane_pair_tb_pkg;
                   put(bits, length, '0, 64);
                   put(bits, length, '1, 64);
                   lfsr = seed;
-                  keep_sent('0, U_EIEOS);
-                  keep_sent('1, U_EIEOS);
+                  keep_sent('0, U_EIEOS, 63);
+                  keep_sent('1, U_EIEOS, 127);
                 end
                 U_TS: begin
                   {line[1], line[0]} = training_set(u.header[0], plain);
                   put(bits, length, line[0], 64);
                   put(bits, length, line[1], 64);
-                  keep_sent(plain[63:0], U_TS);
-                  keep_sent(plain[127:64], U_TS);
+                  keep_sent(plain[63:0], U_TS, 63);
+                  keep_sent(plain[127:64], U_TS, 127);
                 end
                 U_SDS: begin
                   put(bits, length, SDS_WORD, 64);
                   pcie_advance(8);
-                  keep_sent(SDS_WORD, U_SDS);
+                  keep_sent(SDS_WORD, U_SDS, 63);
                 end
                 U_DATA: begin
                   plain[63:0] = random64();
                   put(bits, length, pcie_scramble(plain[63:0]), 64);
-                  keep_sent(plain[63:0], U_DATA);
+                  keep_sent(plain[63:0], U_DATA, 63);
                 end
                 U_SKP: begin
                   // header 1 asks for middle words that hold AAh in symbol 0 only
@@ -457,6 +470,8 @@ package pcs_lane_pair_tb_pkg;
       word = buffer[63:0];
       buffer = buffer >> 64;
       buffered -= 64;
+      if (record)
+        driven_at[bits_driven / 64] = c;
       bits_driven += 64;
       return 1;
     endfunction
@@ -630,8 +645,9 @@ module pcs_lane_pair_tb;
   int disable_from[2] = '{-1, -1};
   int flush_after_tag = 0;
 
-  // outputs by cycle: {sts_mark, sts_lock, sts_error, sts_ready} and reg_rdata
+  // outputs by cycle: {sts_mark, sts_lock, sts_error, sts_ready} and reg_rdata, and ctl_stop
   logic [7:0] out_log[int];
+  bit stop_log[int];
   logic [23:0] rdata_log[int];
 
   // outputs corrupted on purpose in the workload run, which the comparison must catch
@@ -783,6 +799,7 @@ module pcs_lane_pair_tb;
     ctl_mode <= mode_level;
     ctl_enable <= enable_level;
     ctl_stop <= stop_level;
+    stop_log[cyc] = stop_level;
     ctl_flush <= flush_level || cyc == flush_at;
 
     // The ring is emptied at the end of the cycle after a flush or a reset, with the word written then.
@@ -2529,11 +2546,14 @@ module pcs_lane_pair_tb;
 
   function automatic void clear_sent();
     foreach (src[l]) begin
-      src[l].sent.delete();
-      src[l].sent_kind.delete();
+      src[l].forget_sent();
       read_words[l].delete();
     end
   endfunction
+
+  // words compared with the words sent, and how many differed
+  int sent_compared = 0;
+  int sent_wrong = 0;
 
   // Every word read from a lane against the words sent, before scrambling. With skip[l] at 0 or more the lane
   // locked on its first EIEOS, and its first written word is word skip[l] after it.
@@ -2568,8 +2588,10 @@ module pcs_lane_pair_tb;
           wrong[kind] = 0;
         end
         total[kind]++;
+        sent_compared++;
         if (read_words[l][i] !== src[l].sent[i]) begin
           wrong[kind]++;
+          sent_wrong++;
           error($sformatf("%s: lane %0d: word %0d (%s) read %h, sent %h", what, l, i, kind.name(),
                           read_words[l][i], src[l].sent[i]));
         end
@@ -2645,6 +2667,309 @@ module pcs_lane_pair_tb;
       src[l].record = 0;
   endtask
 
+  // The words that a lane must write when stops cut its stream, left in its sent list. The lane locked or took
+  // a pending lock on its first EIEOS and follows from skip[l] words after it. It writes from the first of these
+  // that starts a block and is at the pins in cycle first[l] or later with ctl_stop low, and after that every
+  // word at the pins with ctl_stop low.
+  function automatic void drop_stopped(int skip[2], int first[2]);
+    foreach (src[l]) begin
+      logic [63:0] words[$];
+      unit_kind_e kinds[$];
+      bit writing;
+      int i;
+      i = 0;
+      while (i < src[l].sent.size() && src[l].sent_kind[i] != U_EIEOS)
+        i++;
+      writing = 0;
+      i += 2 + skip[l];
+      for (; i < src[l].sent.size(); i++) begin
+        int c;
+        bit stopped;
+        // a word whose last bits never reached the pins
+        if (!src[l].driven_at.exists(src[l].sent_end[i]))
+          break;
+        c = src[l].driven_at[src[l].sent_end[i]];
+        stopped = stop_log[c];
+        if (!writing && !stopped && c >= first[l] && src[l].sent_start[i])
+          writing = 1;
+        if (writing && !stopped) begin
+          words.push_back(src[l].sent[i]);
+          kinds.push_back(src[l].sent_kind[i]);
+        end
+      end
+      src[l].sent = words;
+      src[l].sent_kind = kinds;
+    end
+  endfunction
+
+  // Read words of the last link dropped, once the stop has kept new words from being written
+  function automatic void clear_reads();
+    foreach (read_words[l])
+      read_words[l].delete();
+  endfunction
+
+  // Words skipped after a lock EIEOS at a bit phase, with or without an empty cycle after V
+  function automatic int skipped_words(int mode, int phase, bit gap);
+    if (mode == 0)
+      return 0;
+    return (phase == 0 || phase == 63 ? 2 : 1) - gap;
+  endfunction
+
+  function automatic void report_sent(string part, int compared_before, int wrong_before);
+    $display("scramble_stop, %s: %0d of %0d words differ from the words sent", part, sent_wrong - wrong_before,
+             sent_compared - compared_before);
+  endfunction
+
+  // A lock EIEOS that reaches the pins while ctl_stop is high, so both lanes take it as a pending lock. ctl_stop
+  // rises in cycle c, the EIEOS follows after delay junk words, and training sets run through the stop. With
+  // flush set, the spine's flush of four cycles comes in c + 12. ctl_stop falls in c + stop_len, and SDS and data
+  // follow. With locked set the lanes are locked on an earlier link when the stop starts. Lane 1 has another
+  // phase and the other choice of an empty cycle after V.
+  task automatic lock_in_stop(int mode, int phase, bit gap, int delay, bit flush, int stop_len, bit locked, int sets);
+    int c;
+    int skip[2];
+    int first[2];
+    string what;
+    foreach (src[l])
+      src[l].cut();
+    cycles(12);
+    unlock_lanes();
+    if (locked) begin
+      new_link(mode, 400);
+      wait_lock(2'b11, 1000, "link before the stop");
+      cycles(40);
+    end
+
+    c = cyc;
+    stop_level = 1;
+    foreach (src[l]) begin
+      int lane_phase;
+      bit lane_gap;
+      lane_phase = (phase + 23 * l) % 64;
+      lane_gap = mode == 1 && gap != l;
+      src[l].cut();
+      src[l].forget_sent();
+      src[l].push_junk(64 * delay);
+      phase_to(l, lane_phase);
+      src[l].push(unit(U_EIEOS, 0, {1'b0, lane_gap}));
+      skip[l] = skipped_words(mode, lane_phase, lane_gap);
+      first[l] = c + stop_len;
+    end
+    what = $sformatf("mode %0d, lock EIEOS at phase %0d, %0d words into a stop of %0d cycles", mode, phase, delay,
+                     stop_len);
+    if (flush)
+      what = {what, ", flush in c + 12"};
+    if (locked)
+      what = {what, ", lanes locked before"};
+    push_all(unit(U_TS));
+    repeat (sets - 2) push_all(unit(U_TS));
+    push_all(unit(U_TS, 0, 2'b01));
+    push_all(unit(U_SDS));
+    pcie_data(mode == 0 ? 24 : 48, mode == 0 ? 8 : 16);
+    push_all(unit(U_SKP, mode == 0 ? skp_symbols() : 3));
+
+    wait_until(c + 10);
+    clear_reads();
+    if (flush) begin
+      wait_until(c + 12);
+      flush_pulse(4);
+    end
+    wait_until(c + stop_len);
+    stop_level = 0;
+    wait_idle(3000);
+
+    for (int l = 0; l < 2; l++)
+      if (last_pattern[l] < c || last_pattern[l] >= c + stop_len)
+        fail($sformatf("%s: lane %0d saw its lock EIEOS with V in cycle %0d, outside the stop", what, l,
+                       last_pattern[l]));
+    $display("%s: ctl_stop fell in v + %0d and v + %0d", what, c + stop_len - last_pattern[0],
+             c + stop_len - last_pattern[1]);
+    drop_stopped(skip, first);
+    compare_sent(what, '{-1, -1});
+  endtask
+
+  // A lane locked with ctl_stop low and then stopped without a flush, in training sets and in data. The stops
+  // are planned from V (cycle v) as pairs of start and length, and none cuts a flit-mode SKP set.
+  task automatic stops_after_lock(int mode, int phase, int plan[$], int segments);
+    int v;
+    int skip[2];
+    int errors_seen;
+    string what;
+    foreach (src[l])
+      src[l].cut();
+    cycles(12);
+    unlock_lanes();
+    clear_sent();
+    foreach (src[l]) begin
+      src[l].push_junk(64 * 4);
+      phase_to(l, (phase + 19 * l) % 64);
+      src[l].push(unit(U_EIEOS));
+      skip[l] = skipped_words(mode, (phase + 19 * l) % 64, 0);
+    end
+    repeat (20) push_all(unit(U_TS));
+    repeat (3) push_all(unit(U_TS, 0, 2'b01));
+    push_all(unit(U_SDS));
+    // flit mode: 20 data words and a SKP set per segment, so that every SKP set starts a flit
+    for (int j = 0; j < segments; j++) begin
+      repeat (mode == 0 ? 6 : 20) push_all(unit(U_DATA));
+      push_all(unit(U_SKP, mode == 0 ? skp_symbols() : 3 + j % 3));
+    end
+    what = $sformatf("mode %0d, stops after a lock at phase %0d", mode, phase);
+
+    wait_pattern(0, 400, v);
+    for (int i = 0; i + 1 < plan.size(); i += 2) begin
+      wait_until(v + plan[i]);
+      stop_level = 1;
+      wait_until(v + plan[i] + plan[i + 1]);
+      stop_level = 0;
+    end
+    wait_idle(4000);
+
+    errors_seen = 0;
+    for (int l = 0; l < 2; l++)
+      for (int c = v; c < cyc; c++)
+        errors_seen += seen(c, l, 1);
+    if (errors_seen > 0)
+      fail($sformatf("%s: sts_error high in %0d cycles, so the stops cost lock", what, errors_seen));
+    drop_stopped(skip, '{0, 0});
+    compare_sent(what, '{-1, -1});
+  endtask
+
+  // Flit mode, lane 0 alone at full rate. ctl_stop is high from cycle c to x0 - 1, with x0 = c + 16. An EIEOS at
+  // the phase has V in c + 4 and is taken as a pending lock, which converts in x0 + 1. Two training sets and an
+  // EIEOS on the same boundary follow in the stop, and a third EIEOS on it has V in x0 + shift. With a shift of 0
+  // its word of ones is at the pins in x0 and is the lane's first written word.
+  task automatic eieos_at_conversion(int phase, int shift);
+    int c;
+    int x0;
+    int skip[2];
+    string what;
+    foreach (src[l])
+      src[l].cut();
+    src[0].push_junk(64 * 24);
+    src[1].held = 1;
+    cycles(12);
+    unlock_lanes();
+    cycles(4);
+    clear_sent();
+
+    c = cyc;
+    x0 = c + 16;
+    stop_level = 1;
+    src[0].cut();
+    src[0].push_junk(64 * (phase < 2 || phase == 63 ? 1 : 2));
+    phase_to(0, phase);
+    src[0].push(unit(U_EIEOS));
+    repeat (2) src[0].push(unit(U_TS));
+    src[0].push(unit(U_EIEOS));
+    // 4 + shift words, a SKP set first when that is odd, so that the last EIEOS has V in x0 + shift
+    if (shift % 2 != 0)
+      src[0].push(unit(U_SKP, 3));
+    repeat ((4 + shift - (shift % 2 != 0 ? 3 : 0)) / 2) src[0].push(unit(U_TS));
+    src[0].push(unit(U_EIEOS));
+    repeat (6) src[0].push(unit(U_TS));
+    src[0].push(unit(U_TS, 0, 2'b01));
+    src[0].push(unit(U_SDS));
+    repeat (4) begin
+      repeat (8) src[0].push(unit(U_DATA));
+      src[0].push(unit(U_SKP, 3));
+    end
+    skip = '{skipped_words(1, phase, 0), 0};
+    what = $sformatf("flit mode, pending lock at phase %0d, EIEOS on its boundary with V in x0 %0s %0d", phase,
+                     shift < 0 ? "-" : "+", shift < 0 ? -shift : shift);
+
+    wait_until(x0);
+    stop_level = 0;
+    wait_idle(2000);
+
+    if (last_pattern[0] != x0 + shift)
+      fail($sformatf("%s: the last EIEOS has V in cycle %0d, not %0d", what, last_pattern[0], x0 + shift));
+    if (shift == 0 && phase > 0 && phase < 63) begin
+      logic [63:0] word;
+      word = read_words[0].size() > 0 ? read_words[0][0] : 'x;
+      if (word !== '1)
+        fail($sformatf("%s: the first written word is %h, not the word of ones", what, word));
+    end
+    drop_stopped(skip, '{x0, 0});
+    compare_sent(what, '{-1, -1});
+    src[1].held = 0;
+  endtask
+
+  // Written words against the words sent in both PCIe modes with stops: a lock EIEOS seen during a stop, with
+  // and without a flush, stops of a locked lane in training sets and data, and an EIEOS on the boundary of a
+  // pending lock in the cycles around its conversion.
+  task automatic run_scramble_stop();
+    int compared;
+    int wrong;
+    // {phase, gap, delay, flush, stop_len, locked, sets}
+    int flit_cases[10][7] = '{
+      '{44, 0, 2, 0, 16, 0, 8},
+      '{0, 1, 1, 1, 20, 0, 10},
+      '{63, 0, 3, 1, 18, 1, 10},
+      '{1, 1, 10, 1, 18, 1, 8},
+      '{62, 0, 13, 1, 17, 1, 8},
+      '{5, 1, 14, 1, 17, 1, 8},
+      '{17, 0, 5, 0, 30, 0, 8},
+      '{31, 1, 6, 0, 20, 1, 8},
+      '{40, 0, 0, 1, 18, 0, 12},
+      '{9, 1, 12, 0, 15, 0, 8}
+    };
+    int p130_cases[6][7] = '{
+      '{0, 0, 1, 0, 16, 0, 8},
+      '{63, 0, 2, 1, 22, 1, 8},
+      '{9, 0, 6, 1, 18, 1, 8},
+      '{33, 0, 4, 1, 40, 0, 6},
+      '{50, 0, 3, 0, 28, 1, 8},
+      '{20, 0, 5, 0, 16, 1, 8}
+    };
+    // flit mode: stops in the training sets, one over the first written word, then stops in data whose lengths
+    // add up to whole flits before the next SKP set or two
+    int flit_plan[$] = '{2, 2, 9, 1, 14, 3, 22, 4, 31, 5, 40, 6,
+                         58, 4, 80, 8, 104, 3, 127, 5, 150, 1, 173, 2, 196, 1, 219, 6, 242, 2};
+    int p130_plan[$] = '{2, 3, 12, 1, 21, 2, 33, 5, 47, 7, 63, 4,
+                         101, 1, 117, 6, 140, 9, 163, 2, 188, 11, 214, 3};
+    int phases[6] = '{44, 1, 62, 0, 63, 20};
+    max_cycles = cyc + 30000;
+    read_policy = '{1, 1};
+    keep_reads = 1;
+    foreach (src[l])
+      src[l].record = 1;
+
+    compared = sent_compared;
+    wrong = sent_wrong;
+    set_rates(1, 1, 0);
+    foreach (flit_cases[i])
+      lock_in_stop(1, flit_cases[i][0], flit_cases[i][1], flit_cases[i][2], flit_cases[i][3], flit_cases[i][4],
+                   flit_cases[i][5], flit_cases[i][6]);
+    set_path_mode(0);
+    set_rates(1, 2, 1);
+    foreach (p130_cases[i])
+      lock_in_stop(0, p130_cases[i][0], p130_cases[i][1], p130_cases[i][2], p130_cases[i][3], p130_cases[i][4],
+                   p130_cases[i][5], p130_cases[i][6]);
+    report_sent("lock EIEOS in a stop", compared, wrong);
+
+    compared = sent_compared;
+    wrong = sent_wrong;
+    for (int k = 0; k < 2; k++)
+      stops_after_lock(0, 21 + 30 * k, p130_plan, 12);
+    set_path_mode(1);
+    set_rates(1, 1, 0);
+    for (int k = 0; k < 2; k++)
+      stops_after_lock(1, 21 + 17 * k, flit_plan, 12);
+    report_sent("stops of a locked lane", compared, wrong);
+
+    compared = sent_compared;
+    wrong = sent_wrong;
+    foreach (phases[i])
+      for (int shift = -2; shift <= 3; shift++)
+        eieos_at_conversion(phases[i], shift);
+    report_sent("EIEOS around the conversion of a pending lock", compared, wrong);
+
+    keep_reads = 0;
+    foreach (src[l])
+      src[l].record = 0;
+  endtask
+
   // Lane 0 reads its ring before anything is written, which the RTL's read_after_write check must stop. With
   // unread at one the bench takes the read for a legal one and leaves the RTL's checks on.
   task automatic run_empty_read();
@@ -2685,6 +3010,7 @@ module pcs_lane_pair_tb;
         "workload": run_workload();
         "registers": run_registers();
         "scramble": run_scramble();
+        "scramble_stop": run_scramble_stop();
         "p130": run_p130();
         "flit": run_flit();
         "e66": run_e66();
