@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 A second review of the plan added cases S1 to S4, and a review of the power grid after the first routed partition added P1 to P3.
 Cases V1 to V3 were found after RTL freeze by the partition's own testbench and new cases of the top's, and each changed the RTL or the specification.
-Cases V4 to V11 were found in release 1.1 by driving the block and the partition at their ports, and each changed the RTL and the documents.
+Cases V4 to V11 were found in release 1.1, and V12 and V13 in release 1.2, by driving the block and the partition at their ports, and each changed the RTL and the documents.
 Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run or script that covers it.
 Run names are the testbench's ``+test=`` values.
 
@@ -158,3 +158,13 @@ Run names are the testbench's ``+test=`` values.
      - high
      - The bench counts the Ethernet relock from the second marker after the packet at the lanes' pins, and its wait for alignment fails at 4,096 cycles.
      - ``modes``, ``p130``, ``ethernet``, ``training``
+   * - V12
+     - After a pending lock, and across a stop of a locked lane, the PCIe descrambler started from an assumed state, because the words that completed while ``ctl_stop`` was high neither stepped the state nor moved the flit-mode set phase, and a pending lock counted no skipped words. After a ``MODE`` write whose stop met the partner's EIEOS, every training set and data word of the retraining left the block wrong.
+     - high
+     - The gearbox passes every payload word on the boundary of a lock or pending lock to the descrambler, written or not, and a pending lock counts the skipped words as a lock does. The descrambler keeps its own flit-mode SKP and SDS state over those words.
+     - partition ``scramble_stop`` (in the ``stop`` run), top ``retrain_scramble``
+   * - V13
+     - A lock pattern on the lane's own boundary reloaded the count of words skipped after the lock EIEOS, so a first written word still in the pipeline was descrambled from the wrong state (an EIEOS's all-ones word read back as ``f83cb0fb3e8a95af``).
+     - medium
+     - The count travels down the gearbox with the first followed word, and a pattern that stays on the boundary leaves it alone.
+     - partition ``scramble_stop`` (in the ``stop`` run), top ``retrain_scramble``
