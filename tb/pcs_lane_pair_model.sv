@@ -98,6 +98,15 @@ module pcs_lane_pair_model #(
   bit pending_moved [2];
   bit header_open [2];
 
+  // A locked lane that takes a pending lock cuts the words at the pins up to v + 1 on its old boundary, and
+  // writes those up to v - 1 as before. Every word ahead of the pending lock's first followed word is
+  // descrambled with the old lock's state, set phase and SDS state.
+  bit pending_switch [2];
+  int pending_switch_from [2];
+  longint pending_first [2];
+  bit follow_old [2];
+  int old_until [2];
+
   // lane counts
   int bad_run [2];
   int skp_run [2];
@@ -305,6 +314,7 @@ module pcs_lane_pair_model #(
   // the start of a training set
   function automatic void start_following(int l, logic [1:0] mode);
     followed[l] = 1;
+    follow_old[l] = 0;
     lfsr[l] = seed[l];
     follow_skp[l] = 0;
     follow_sds[l] = 0;
@@ -393,6 +403,8 @@ module pcs_lane_pair_model #(
     mode = gb_mode[l];
     plain = data;
     writes = run_on[l] && p >= write_from[l] && !stopped;
+    if (pending[l] && pending_switch[l] && p >= old_until[l])
+      writes = 0;
 
     // PCIe descrambler. A locked lane that converted a pending lock without a break writes the words ahead of
     // the first followed word with the state that it had.
@@ -401,7 +413,7 @@ module pcs_lane_pair_model #(
         start_following(l, mode);
       else if (!followed[l] && p < follow_from[l] && mode == 2'd1)
         lock_skipped[l]++;
-      if (followed[l] || writes)
+      if (followed[l] || writes || follow_old[l])
         plain = pcie_follow(l, mode, k, data, header, skp);
     end
 
@@ -673,6 +685,8 @@ module pcs_lane_pair_model #(
     set_either[l] = 0;
     lock_skipped[l] = 0;
     followed[l] = 0;
+    follow_old[l] = 0;
+    pending_switch[l] = 0;
     follow_from[l] = LONG_AGO;
     follow_skp[l] = 0;
     follow_sds[l] = 0;
@@ -755,6 +769,26 @@ module pcs_lane_pair_model #(
     boundary(l, switch_first[l], switch_mode[l]);
   endfunction
 
+  // The pending lock of a locked lane takes over from the words at the pins in v + 2 on. The words already
+  // taken are replayed on the new boundary only to count the skipped words, and the old state stays.
+  function automatic void switch_pending_lock(int l);
+    bit old;
+    bit running;
+    bit waiting;
+    pending_switch[l] = 0;
+    running = run_on[l] && !pending[l];
+    waiting = pending[l];
+    old = follow_old[l];
+    run_on[l] = 0;
+    pending[l] = 1;
+    follow_old[l] = 0;
+    lock_skipped[l] = -2;
+    boundary(l, pending_first[l], pending_mode[l]);
+    run_on[l] = running;
+    pending[l] = waiting;
+    follow_old[l] = old && !followed[l];
+  endfunction
+
   // Pattern seen with V in cycle now - 2, and the pending lock
   function automatic void decide(int l);
     int slot;
@@ -808,15 +842,21 @@ module pcs_lane_pair_model #(
         pending_locked[l] = !unlocked;
         pending_moved[l] = !unlocked && mode == 2'd3 && (!gb_on[l] || gb_mode[l] != 2'd3 ||
                                                          (first - gb_base[l]) % 257 != 0);
-        run_on[l] = 0;
         pending[l] = 1;
         pending_mode[l] = mode;
         pending_from[l] = now + 1;
+        follow_old[l] = run_on[l] && followed[l];
         follow_again(l, now);
         if ($test$plusargs("trace_model"))
           $display("MODEL %0d: lane %0d takes a pending lock, V in cycle %0d, %0s", now + 1, l, now - 2,
                    unlocked ? "unlocked" : "locked");
-        boundary(l, first, mode);
+        if (run_on[l]) begin
+          pending_switch[l] = 1;
+          pending_switch_from[l] = now;
+          old_until[l] = now - 2;
+          pending_first[l] = first;
+        end else
+          boundary(l, first, mode);
         schedule_lock(l, now + 2, 0);
       end
     end
@@ -982,6 +1022,8 @@ module pcs_lane_pair_model #(
         while (words_done[l] < words_in[l] && word_cycle[l][words_done[l] % HISTORY] <= now - 4) begin
           if (switch_pending[l] && word_cycle[l][words_done[l] % HISTORY] >= switch_from[l])
             switch_boundary(l);
+          if (pending_switch[l] && word_cycle[l][words_done[l] % HISTORY] >= pending_switch_from[l])
+            switch_pending_lock(l);
           if (gb_on[l])
             feed(l, words_done[l]);
           words_done[l]++;
