@@ -101,6 +101,10 @@ package pcs_lane_pair_tb_pkg;
     int tag_cycles[$];
     int tag_cycle;
 
+    // stream words that hold V of a tagged EIEOS, and the cycle of the last one driven
+    longint v_words[$];
+    int v_cycle;
+
     function new(logic [22:0] seed);
       this.seed = seed;
       mode = 1;
@@ -117,6 +121,7 @@ package pcs_lane_pair_tb_pkg;
       stall_until = 0;
       held = 0;
       tag_cycle = -1;
+      v_cycle = -1;
       gap_word = -1;
       bits_driven = 0;
       cut();
@@ -129,6 +134,7 @@ package pcs_lane_pair_tb_pkg;
       buffered = 0;
       bits_queued = bits_driven;
       tag_words.delete();
+      v_words.delete();
       gap_word = -1;
     endfunction
 
@@ -256,6 +262,10 @@ package pcs_lane_pair_tb_pkg;
       // stream word that holds the last bit of the unit's first payload word
       if (u.tag)
         tag_words.push_back((bits_queued + (mode == 1 ? 63 : mode == 3 ? 64 : 65)) / 64);
+      // the search sees a flit-mode EIEOS at phase 0 or 63 one word after its last bit
+      if (u.tag && u.kind == U_EIEOS)
+        v_words.push_back(mode == 1 ? (bits_queued + 127) / 64 + (bits_queued % 64 == 0 || bits_queued % 64 == 63) :
+                          (bits_queued + 129) / 64);
 
       case (u.kind)
         U_MODE: mode = u.size;
@@ -467,6 +477,10 @@ package pcs_lane_pair_tb_pkg;
         tag_cycle = c;
         tag_cycles.push_back(c);
       end
+      if (v_words.size() > 0 && v_words[0] == bits_driven / 64) begin
+        void'(v_words.pop_front());
+        v_cycle = c;
+      end
       word = buffer[63:0];
       buffer = buffer >> 64;
       buffered -= 64;
@@ -603,6 +617,10 @@ module pcs_lane_pair_tb;
   logic [1:0] enable_level = 2'b11;
   bit stop_level = 1'b0;
   bit flush_level = 1'b0;
+
+  // ctl_stop also high for stop_after_v cycles from V of lane 0's tagged EIEOS
+  int stop_after_v = 0;
+  int stop_v_from = -1;
 
   // read port: 0 no reads, 1 every word as soon as it is written, 2 at random while the ring is under half full
   int read_policy[2] = '{0, 0};
@@ -798,8 +816,10 @@ module pcs_lane_pair_tb;
     phy_valid <= v;
     ctl_mode <= mode_level;
     ctl_enable <= enable_level;
-    ctl_stop <= stop_level;
-    stop_log[cyc] = stop_level;
+    if (stop_after_v > 0 && src[0].v_cycle == cyc)
+      stop_v_from = cyc;
+    ctl_stop <= stop_level || (stop_v_from >= 0 && cyc >= stop_v_from && cyc < stop_v_from + stop_after_v);
+    stop_log[cyc] = stop_level || (stop_v_from >= 0 && cyc >= stop_v_from && cyc < stop_v_from + stop_after_v);
     ctl_flush <= flush_level || cyc == flush_at;
 
     // The ring is emptied at the end of the cycle after a flush or a reset, with the word written then.
@@ -2895,9 +2915,106 @@ module pcs_lane_pair_tb;
     src[1].held = 0;
   endtask
 
+  // Lane 0 alone, locked at a phase and past SDS, meets a second EIEOS, moved by shift bits, with ctl_stop high
+  // from its V for stop_len cycles. The lane takes it as a pending lock and converts in v + 3 without a break.
+  // The words from the old lock up to v - 2 and the words from the pending lock's first followed word on are
+  // compared with the words sent. The words in between belong to the old lock and are compared with the model
+  // only; window is how many of them the lane writes, or -1 where the bench does not count them.
+  task automatic eieos_stops_locked_lane(int mode, int phase, int shift, int stop_len, int window);
+    int v;
+    int first;
+    int second;
+    int skip;
+    int prefix;
+    int written;
+    bit writing;
+    logic [63:0] words[$];
+    unit_kind_e kinds[$];
+    string what;
+    foreach (src[l])
+      src[l].cut();
+    src[1].held = 1;
+    cycles(12);
+    unlock_lanes();
+    cycles(4);
+    clear_sent();
+
+    src[0].push_junk(64 * 4);
+    phase_to(0, phase);
+    src[0].push(unit(U_EIEOS));
+    repeat (4) src[0].push(unit(U_TS));
+    src[0].push(unit(U_TS, 0, 2'b01));
+    src[0].push(unit(U_SDS));
+    repeat (mode == 0 ? 6 : 12) src[0].push(unit(U_DATA));
+    if (shift > 0)
+      src[0].push_junk(shift);
+    src[0].push(with_tag(unit(U_EIEOS)));
+    repeat (4) src[0].push(unit(U_TS));
+    src[0].push(unit(U_TS, 0, 2'b01));
+    src[0].push(unit(U_SDS));
+    repeat (mode == 0 ? 8 : 16) src[0].push(unit(U_DATA));
+    src[0].push(unit(U_SKP, mode == 0 ? skp_symbols() : 3));
+    what = $sformatf("mode %0d, lane locked at phase %0d, EIEOS %0s with ctl_stop high for %0d cycles from V", mode,
+                     phase, shift == 0 ? "on its boundary" : $sformatf("moved by %0d bits", shift), stop_len);
+
+    stop_after_v = stop_len;
+    stop_v_from = -1;
+    wait_idle(3000);
+    cycles(12);
+    v = src[0].v_cycle;
+    stop_after_v = 0;
+    stop_v_from = -1;
+    if (v < 0 || last_pattern[0] != v)
+      fail($sformatf("%s: the model saw V in cycle %0d, the bench drove it in %0d", what, last_pattern[0], v));
+
+    // old lock up to v - 2, the EIEOS's first word too in 128b/130b when it stays on the boundary
+    first = 0;
+    while (first < src[0].sent.size() && src[0].sent_kind[first] != U_EIEOS)
+      first++;
+    second = first + 2;
+    while (second < src[0].sent.size() && src[0].sent_kind[second] != U_EIEOS)
+      second++;
+    for (int i = first + 2 + skipped_words(mode, phase, 0); i < second + (mode == 0 && shift == 0); i++)
+      if (src[0].driven_at[src[0].sent_end[i]] <= v - 2) begin
+        words.push_back(src[0].sent[i]);
+        kinds.push_back(src[0].sent_kind[i]);
+      end
+    prefix = words.size();
+
+    // The pending lock from its first followed word, without the stopped words. A lane that converts later
+    // than v + 3 starts again at a block start.
+    skip = skipped_words(mode, (phase + shift) % 64, 0);
+    writing = stop_len <= 2;
+    for (int i = second + 2 + skip; i < src[0].sent.size(); i++) begin
+      int c;
+      if (!src[0].driven_at.exists(src[0].sent_end[i]))
+        break;
+      c = src[0].driven_at[src[0].sent_end[i]];
+      if (!stop_log[c] && src[0].sent_start[i])
+        writing = 1;
+      if (writing && !stop_log[c]) begin
+        words.push_back(src[0].sent[i]);
+        kinds.push_back(src[0].sent_kind[i]);
+      end
+    end
+
+    written = read_words[0].size() - words.size();
+    $display("%s: V in cycle %0d, %0d words of the old lock after v - 2 written (%0d read, %0d before, %0d after)",
+             what, v, written, read_words[0].size(), prefix, words.size() - prefix);
+    if (window >= 0 && written != window)
+      fail($sformatf("%s: %0d words of the old lock written after v - 2, expected %0d", what, written, window));
+    for (int i = 0; i < written; i++)
+      read_words[0].delete(prefix);
+    src[0].sent = words;
+    src[0].sent_kind = kinds;
+    compare_sent(what, '{-1, -1});
+    src[1].held = 0;
+  endtask
+
   // Written words against the words sent in both PCIe modes with stops: a lock EIEOS seen during a stop, with
-  // and without a flush, stops of a locked lane in training sets and data, and an EIEOS on the boundary of a
-  // pending lock in the cycles around its conversion.
+  // and without a flush, stops of a locked lane in training sets and data, an EIEOS on the boundary of a
+  // pending lock in the cycles around its conversion, and a locked lane's EIEOS that meets a stop of one or two
+  // cycles at V.
   task automatic run_scramble_stop();
     int compared;
     int wrong;
@@ -2929,6 +3046,22 @@ module pcs_lane_pair_tb;
     int p130_plan[$] = '{2, 3, 12, 1, 21, 2, 33, 5, 47, 7, 63, 4,
                          101, 1, 117, 6, 140, 9, 163, 2, 188, 11, 214, 3};
     int phases[6] = '{44, 1, 62, 0, 63, 20};
+    int locked_cases[14][5] = '{
+      '{1, 20, 0, 1, 2},
+      '{1, 20, 0, 2, 1},
+      '{1, 63, 0, 1, 3},
+      '{1, 63, 0, 2, 2},
+      '{1, 20, 20, 1, 2},
+      '{1, 20, 20, 2, 1},
+      '{1, 40, 44, 1, 3},
+      '{1, 40, 44, 2, 2},
+      '{1, 20, 0, 4, 1},
+      '{0, 20, 0, 1, 0},
+      '{0, 20, 0, 2, 0},
+      '{0, 20, 20, 1, -1},
+      '{0, 20, 20, 2, -1},
+      '{0, 20, 0, 4, 0}
+    };
     max_cycles = cyc + 30000;
     read_policy = '{1, 1};
     keep_reads = 1;
@@ -2964,6 +3097,19 @@ module pcs_lane_pair_tb;
       for (int shift = -2; shift <= 3; shift++)
         eieos_at_conversion(phases[i], shift);
     report_sent("EIEOS around the conversion of a pending lock", compared, wrong);
+
+    // {mode, phase, shift, stop_len, window}
+    compared = sent_compared;
+    wrong = sent_wrong;
+    foreach (locked_cases[i]) begin
+      if (i == 0 || locked_cases[i][0] != locked_cases[i - 1][0]) begin
+        set_path_mode(locked_cases[i][0]);
+        rates_for(locked_cases[i][0]);
+      end
+      eieos_stops_locked_lane(locked_cases[i][0], locked_cases[i][1], locked_cases[i][2], locked_cases[i][3],
+                              locked_cases[i][4]);
+    end
+    report_sent("EIEOS with ctl_stop high from V on a locked lane", compared, wrong);
 
     keep_reads = 0;
     foreach (src[l])
