@@ -580,7 +580,7 @@ Payload word 1 takes the kind of the last followed payload word 0 that was not a
 Symbols 14 and 15 of a training set (6 and 7 of word 1) carry DC balance when they are 20h or DFh in TS1, or 08h or F7h in TS2.
 Such a symbol is written as received, and a symbol of any other value is descrambled.
 The first followed word is payload word 0 of the block after the lock EIEOS, so the training sets and data that follow are written as sent for every offset and gap pattern.
-A lane that converts a pending lock without a break in its writing (see `Stop and pending lock`_) can write words that complete before the pending lock's first followed word, such as the word at the pins in v + 1 when ``ctl_stop`` was high only in v, and in 128b/130b the rest of the pattern's block.
+A lane that converts a pending lock without a break in its writing (see `Stop and pending lock`_) can write words that complete before the pending lock's first followed word, such as the word at the pins in v + 1 in flit mode when ``ctl_stop`` was high only in v.
 Those words belong to the old lock, so they are descrambled with the state, set phase, SDS state and header that its following gives them, and after SDS the EIEOS and the words after it are descrambled as data.
 
 In flit mode the words before SDS are 16-symbol ordered sets of two words, and the lane keeps a set phase that says whether a word is the first or the second of its set.
