@@ -800,7 +800,7 @@ Reset, flush, stop, enable, a mode change with and without a flush, reads of an 
 A fault before a disable or a flush was run for bad headers in 128b/130b and 64b/66b, and before a disable for a missing marker in 256b/257b.
 Relock before the first mark was run with the boundary moved in flit mode, 128b/130b and 256b/257b, and with the pattern on the lane's own boundary in all four modes.
 A pattern across a disabled stretch was run in all four modes, and a pattern after a reset in flit mode.
-In 128b/130b and flit mode the descrambling was run across stops of a locked lane and after pending locks with and without a flush during the stop, and every written word was compared with the word sent, also when a pattern on the lane's own boundary follows a pending lock.
+In 128b/130b and flit mode the descrambling was run across stops of a locked lane and after pending locks with and without a flush during the stop, and every written word was compared with the word sent, also when a pattern on the lane's own boundary follows a pending lock, and when a locked lane's pattern meets a stop of one, two or four cycles from V.
 
 The following statements rest on reading the RTL only:
 
