@@ -53,7 +53,7 @@
       "+test=modes,relock_old_markers",
       "+test=lockloss",
       "+test=skew",
-      "+test=training",
+      "+test=training,retrain_scramble",
       "+test=config",
       "+test=reset,reset_outputs,reset_short",
       "+test=lock",

@@ -98,8 +98,6 @@ package threadfin_pcs_model;
     bit prompt;
     bit has_alt;
     logic [63:0] alt;
-    logic [63:0] hunt_data[int];
-    bit hunt_fs[int];
 
     function string show();
       if (wild)
@@ -123,6 +121,7 @@ package threadfin_pcs_model;
     longint start_bit;
     logic [1:0] header;
     logic [63:0] line[4];
+    logic [63:0] plain[4];
     bit dropped;
 
     function longint word_end(int k);
@@ -436,39 +435,26 @@ package threadfin_pcs_model;
     endfunction
   endclass
 
-  // Receive descrambler of a PCIe lane: LFSR, ordered-set kind and set phase, the previous word and the SDS state
+  // Receive descrambler of a PCIe lane: LFSR, ordered-set kind and set phase, the previous word and the SDS state.
+  // It follows every payload word on the boundary of the last lock or pending lock, written or not.
   class pcie_rx;
     logic [22:0] lfsr;
     logic [7:0] kind;
+    bit kind_open;
     int set_word;
     logic [63:0] last;
     bit sds_seen;
     int flit_count;
 
-    // state at the first written word after a lock, as if no word had passed before it
+    // state at the lock pattern
     function new(logic [22:0] seed);
       lfsr = seed;
       kind = '0;
+      kind_open = 0;
       set_word = 0;
       last = '1;
       sds_seen = 0;
       flit_count = 0;
-    endfunction
-
-    function pcie_rx copy();
-      pcie_rx r;
-      r = new(lfsr);
-      r.kind = kind;
-      r.set_word = set_word;
-      r.last = last;
-      r.sds_seen = sds_seen;
-      r.flit_count = flit_count;
-      return r;
-    endfunction
-
-    function bit same(pcie_rx r);
-      return lfsr == r.lfsr && kind == r.kind && set_word == r.set_word && last == r.last && sds_seen == r.sds_seen &&
-             flit_count == r.flit_count;
     endfunction
 
     // The keystream is applied to the chosen symbols, and every symbol advances the state.
@@ -482,7 +468,7 @@ package threadfin_pcs_model;
     endfunction
 
     // Descrambled symbols of word k of an ordered set: TS1 and TS2 apart from symbol 0 and a DC-balance symbol.
-    // A second word whose first word was skipped after a lock takes the DC-balance values of either kind.
+    // A second word whose first word was skipped after the lock EIEOS takes the DC-balance values of either kind.
     static function logic [7:0] set_symbols(logic [7:0] kind, int k, logic [63:0] w, bit either = 0);
       logic [7:0] symbols;
       if (!either && kind != 8'h1E && kind != 8'h2D)
@@ -497,10 +483,17 @@ package threadfin_pcs_model;
       return symbols;
     endfunction
 
-    // One written payload word of mode 0 or 1. either is the word taken as the second word of a training set of
-    // either kind, in flit mode before SDS.
+    // A flit-mode word between the lock EIEOS and the first followed word. Whatever it holds, it counts as a
+    // word of a training set, so it steps the state and the set phase, and leaves the kind open.
+    function void skip();
+      void'(descramble('0, 8'h00));
+      set_word = 1 - set_word;
+      kind_open = set_word == 1;
+    endfunction
+
+    // One followed payload word of mode 0 or 1
     function void word(int mode, logic [22:0] seed, logic [1:0] header, int k, logic [63:0] w, output logic [63:0] d,
-                       output bit fs, output bit mk, output logic [63:0] either);
+                       output bit fs, output bit mk);
       fs = 0;
       mk = 0;
       if (mode == 0) begin
@@ -517,7 +510,6 @@ package threadfin_pcs_model;
         // each word of an EIEOS leaves the seed
         if (header == 2'b01 && kind == 8'h00)
           lfsr = seed;
-        either = d;
         return;
       end
 
@@ -528,31 +520,24 @@ package threadfin_pcs_model;
         set_word = 1 - set_word;
         mk = 1;
         d = descramble(w, 8'h00);
-        either = d;
       end else if (sds_seen) begin
         fs = flit_count == 0;
         d = descramble(w);
-        either = d;
         flit_count = (flit_count + 1) % 4;
       end else if (w == '0) begin
         d = descramble(w, 8'h00);
-        either = d;
         set_word = 1 - set_word;
       end else if (w == '1 && last == '0) begin
         d = w;
-        either = d;
         lfsr = seed;
         set_word = 0;
       end else begin
-        logic [22:0] kept;
         if (set_word == 0)
           kind = w[7:0];
-        kept = lfsr;
-        either = descramble(w, set_symbols(kind, set_word, w, 1));
-        lfsr = kept;
-        d = descramble(w, set_symbols(kind, set_word, w));
+        d = descramble(w, set_symbols(kind, set_word, w, set_word == 1 && kind_open));
         set_word = 1 - set_word;
       end
+      kind_open = 0;
       last = w;
     endfunction
 
@@ -587,6 +572,9 @@ package threadfin_pcs_model;
     logic [57:0] tx_hist;
     logic [511:0] unit_bits;
     int unit_length;
+    bit log_plain;
+    logic [63:0] sent_plain[$];
+    unit_kind_e sent_kind[$];
 
     // valid pattern
     int rate_num;
@@ -605,10 +593,7 @@ package threadfin_pcs_model;
     int run;
     int blocks;
     pcie_rx rx;
-    pcie_rx hunt[int];
-    bit hunting;
     int lock_cyc;
-    int live[$];
     logic [57:0] rx_hist;
     int bad_run;
     int skp_run;
@@ -659,13 +644,13 @@ package threadfin_pcs_model;
       stall_from = 0;
       stall_until = 0;
       words_out = 0;
+      log_plain = 0;
       now_cyc = 0;
       pattern_wait = 0;
       fall_cyc = -1;
       boundary_relocks = 0;
       rx_phase = -1;
       rx = new(SEED0_RESET[22:0]);
-      hunting = 0;
       reset();
       new_phase(0);
     endfunction
@@ -781,16 +766,27 @@ package threadfin_pcs_model;
 
     // TS1 with random symbols 1-13. Symbols 14 and 15 are a DC-balance symbol, sent raw, or the scrambled
     // identifier, which is sent as the DC-balance value it happens to scramble to, since the lane writes such a
-    // symbol raw.
-    function logic [127:0] training_set();
+    // symbol raw. plain is the set before scrambling, with such a symbol as the lane must write it.
+    function logic [127:0] training_set(output logic [127:0] plain);
       logic [127:0] l;
       logic [7:0] p;
       l[7:0] = pcie_symbol(8'h1E, 0);
-      for (int s = 1; s < 14; s++)
-        l[8 * s +: 8] = pcie_symbol(8'($urandom()), 1);
-      for (int s = 14; s < 16; s++)
-        l[8 * s +: 8] = $urandom_range(3) == 0 ? pcie_symbol($urandom_range(1) ? 8'h20 : 8'hDF, 0) :
-                                                 pcie_symbol(8'h4A, 1);
+      plain[7:0] = 8'h1E;
+      for (int s = 1; s < 14; s++) begin
+        p = 8'($urandom());
+        plain[8 * s +: 8] = p;
+        l[8 * s +: 8] = pcie_symbol(p, 1);
+      end
+      for (int s = 14; s < 16; s++) begin
+        if ($urandom_range(3) == 0) begin
+          p = $urandom_range(1) ? 8'h20 : 8'hDF;
+          l[8 * s +: 8] = pcie_symbol(p, 0);
+        end else begin
+          l[8 * s +: 8] = pcie_symbol(8'h4A, 1);
+          p = l[8 * s +: 8] inside {8'h20, 8'hDF} ? l[8 * s +: 8] : 8'h4A;
+        end
+        plain[8 * s +: 8] = p;
+      end
       return l;
     endfunction
 
@@ -810,6 +806,7 @@ package threadfin_pcs_model;
 
     function void serialize(unit_t u);
       tx_unit t;
+      logic [127:0] set_plain;
       t = new;
       t.kind = u.kind;
       t.phase = tx_phase;
@@ -823,6 +820,7 @@ package threadfin_pcs_model;
       t.nwords = 0;
       t.hdr_bits = 0;
       foreach (t.line[k]) t.line[k] = '0;
+      foreach (t.plain[k]) t.plain[k] = '0;
       unit_bits = '0;
       unit_length = 0;
 
@@ -870,7 +868,7 @@ package threadfin_pcs_model;
                 t.line[1] = EIEOS_130_WORD;
                 tx_lfsr = seed;
               end
-              U_TS: {t.line[1], t.line[0]} = training_set();
+              U_TS: {t.line[1], t.line[0]} = training_set(set_plain);
               U_SDS: begin
                 t.line[0] = SDS_WORD;
                 t.line[1] = {8{8'h55}};
@@ -885,8 +883,10 @@ package threadfin_pcs_model;
                   t.line[0] = u.payload[63:0];
                   t.line[1] = u.payload[127:64];
                 end else begin
-                  t.line[0] = pcie_scramble(random64());
-                  t.line[1] = pcie_scramble(random64());
+                  t.plain[0] = random64();
+                  t.line[0] = pcie_scramble(t.plain[0]);
+                  t.plain[1] = random64();
+                  t.line[1] = pcie_scramble(t.plain[1]);
                 end
               end
               U_BAD: begin
@@ -920,7 +920,7 @@ package threadfin_pcs_model;
               end
               U_TS: begin
                 t.nwords = 2;
-                {t.line[1], t.line[0]} = training_set();
+                {t.line[1], t.line[0]} = training_set(set_plain);
               end
               U_SDS: begin
                 t.line[0] = SDS_WORD;
@@ -930,8 +930,10 @@ package threadfin_pcs_model;
                 if (u.given) begin
                   void'(pcie_scramble('0));
                   t.line[0] = u.payload[63:0];
-                end else
-                  t.line[0] = pcie_scramble(random64());
+                end else begin
+                  t.plain[0] = random64();
+                  t.line[0] = pcie_scramble(t.plain[0]);
+                end
               end
               U_SKP: t.nwords = 0;
               default: $fatal(1, "unit %s has no flit form", u.kind.name());
@@ -1002,6 +1004,19 @@ package threadfin_pcs_model;
               put(t.line[k], 64);
           end
         endcase
+      end
+
+      // the PCIe words before scrambling
+      if (tx_mode <= 1 && u.kind inside {U_EIEOS, U_TS, U_SDS, U_DATA} && !u.given) begin
+        if (u.kind == U_TS)
+          {t.plain[1], t.plain[0]} = set_plain;
+        else if (u.kind != U_DATA)
+          t.plain = t.line;
+        if (log_plain)
+          for (int k = 0; k < t.nwords; k++) begin
+            sent_plain.push_back(t.plain[k]);
+            sent_kind.push_back(u.kind);
+          end
       end
 
       t.nbits = unit_length;
@@ -1075,8 +1090,6 @@ package threadfin_pcs_model;
       stop_cyc = -1;
       seen_mark = 0;
       rx.sds_seen = 0;
-      hunt.delete();
-      hunting = 0;
       last_number = -1;
       run++;
       fall_cyc = -1;
@@ -1167,8 +1180,6 @@ package threadfin_pcs_model;
       am_found = 0;
       block_optional = 0;
       rx = new(seed);
-      hunt.delete();
-      hunting = !lock_exact && rx_mode <= 1;
       lock_cyc = v;
     endfunction
 
@@ -1272,21 +1283,17 @@ package threadfin_pcs_model;
       case (rx_mode)
         0, 1: begin
           logic [63:0] d;
-          logic [63:0] either;
           bit fs;
           bit mk;
-          bit second;
-          // After a lock taken with ctl_stop low the lane starts its state and set phase at the word it writes
-          // first, as if it had seen the words it skipped, so every written word is exact.
-          second = rx.set_word == 1 && !rx.sds_seen;
-          rx.word(rx_mode, seed, t.header, k, w, d, fs, mk, either);
-          emit(t, k, d, rx_mode == 0 ? t.header : 2'b00, rx_mode == 1 || k == 0, fs, mk, c);
-          // the second word after the lock EIEOS, when the lane writes it first
-          if (rx_mode == 1 && blocks == 2 && second && either != d) begin
-            expected[$].has_alt = 1;
-            expected[$].alt = either;
+          // A flit-mode word that completes before v + 2 is skipped after the lock EIEOS and is never written.
+          if (rx_mode == 1 && c < lock_cyc + 2) begin
+            rx.skip();
+            emit(t, k, w, 2'b00, 1, 0, 0, c);
+            expected[$].may_start = 0;
+          end else begin
+            rx.word(rx_mode, seed, t.header, k, w, d, fs, mk);
+            emit(t, k, d, rx_mode == 0 ? t.header : 2'b00, rx_mode == 1 || k == 0, fs, mk, c);
           end
-          hunt_word(t, k, w, c);
         end
         2: begin
           if (t.header == 2'b01 && is_am(w, am_code))
@@ -1329,8 +1336,6 @@ package threadfin_pcs_model;
       if (t.kind != U_SKP)
         return;
       rx.skp();
-      foreach (hunt[n])
-        hunt[n].skp();
       blocks++;
       if (rx_mode == 0)
         bad_run = 0;
@@ -1348,54 +1353,6 @@ package threadfin_pcs_model;
         if (skp_run >= limit())
           lose(c, 1);
       end
-    endfunction
-
-    // After a pending lock the lane writes first the first payload word that starts a block and completes at the
-    // pins in cycle x - 1 or later, with x the unknown cycle of the conversion, and takes the seed and the first
-    // set phase at that word. Each word that can be that word starts a hypothesis, named by its number, whose
-    // words are descrambled by the same rules from there. The checker keeps the hypotheses whose words equal
-    // the lane's output, so a wrong word still fails. A hypothesis whose state has become that of the lock
-    // taken with ctl_stop low (at an EIEOS) is dropped, since its words are then the expected words.
-    function void hunt_word(tx_unit t, int k, logic [63:0] w, int c);
-      exp_word e;
-      int merged[$];
-      logic [63:0] d;
-      logic [63:0] either;
-      bit fs;
-      bit mk;
-      e = expected[$];
-      foreach (hunt[n]) begin
-        hunt[n].word(rx_mode, seed, t.header, k, w, d, fs, mk, either);
-        e.hunt_data[n] = d;
-        e.hunt_fs[n] = fs;
-      end
-      if (hunting && e.may_start && c >= lock_cyc + 2) begin
-        hunt[e.number] = new(seed);
-        hunt[e.number].word(rx_mode, seed, t.header, k, w, d, fs, mk, either);
-        e.hunt_data[e.number] = d;
-        e.hunt_fs[e.number] = fs;
-      end
-      foreach (hunt[n])
-        if (hunt[n].same(rx))
-          merged.push_back(n);
-      foreach (merged[i])
-        hunt.delete(merged[i]);
-    endfunction
-
-    // The checker has found the hypothesis of a run, -1 for the lock taken with ctl_stop low
-    function void settle(int n, int of_run);
-      foreach (expected[i])
-        if (expected[i].run == of_run && n >= 0 && expected[i].hunt_data.exists(n)) begin
-          expected[i].data = expected[i].hunt_data[n];
-          expected[i].flit_start = expected[i].hunt_fs[n];
-          expected[i].has_alt = 0;
-        end
-      if (of_run != run)
-        return;
-      if (n >= 0 && hunt.exists(n))
-        rx = hunt[n];
-      hunt.delete();
-      hunting = 0;
     endfunction
 
     function void emit(tx_unit t, int k, logic [63:0] d, logic [1:0] header, bit bs, bit fs, bit mk, int c);
@@ -1457,6 +1414,7 @@ package threadfin_pcs_model;
     int figure_rows;
     int figure_latency;
     int max_print;
+    int give_up;
 
     function new(phase_table phases);
       this.phases = phases;
@@ -1471,6 +1429,7 @@ package threadfin_pcs_model;
       figure_rows = 0;
       figure_latency = 0;
       max_print = 40;
+      give_up = 500;
       lane_map = LANE_MAP_RESET[24:0];
       map_pending = 0;
       start_phase();
@@ -1497,7 +1456,7 @@ package threadfin_pcs_model;
       else if (errors == max_print + 1)
         $display("BENCH ERROR: further errors are counted but not printed");
       // Stop a hopeless run early, so that a broken design costs little time
-      if (errors == 500) begin
+      if (errors == give_up) begin
         $display("BENCH FAIL: %0d errors, run stopped", errors);
         $finish;
       end
@@ -1513,41 +1472,19 @@ package threadfin_pcs_model;
       map_deadline = deadline;
     endfunction
 
-    // The word of hypothesis n (see hunt_word), -1 for the expected word itself
-    static function bit fits(exp_word e, int n, logic [63:0] d, logic [1:0] h, bit bs, bit fs, bit mk);
-      if (e.header != h || e.block_start != bs || e.marker != mk)
-        return 0;
-      if (n >= 0 && e.hunt_data.exists(n))
-        return e.hunt_data[n] == d && e.hunt_fs[n] == fs;
-      return e.data == d && e.flit_start == fs;
+    static function bit fits(exp_word e, logic [63:0] d, logic [1:0] h, bit bs, bit fs, bit mk);
+      return e.header == h && e.block_start == bs && e.marker == mk && e.data == d && e.flit_start == fs;
     endfunction
 
-    // A word within the lane's run, under a hypothesis that its earlier words have left
+    // A word within the lane's run
     function bit match(int l, exp_word e, logic [63:0] d, logic [1:0] h, bit bs, bit fs, bit mk);
-      if (e.wild)
-        return 1;
-      foreach (lanes[l].live[j])
-        if (fits(e, lanes[l].live[j], d, h, bs, fs, mk))
-          return 1;
-      return 0;
+      return e.wild || fits(e, d, h, bs, fs, mk);
     endfunction
 
-    // The first word of a run: the expected word, one that differs only by its descrambler history, or the word
-    // as the first one after a pending lock
+    // The first word of a run: the expected word, or one that differs only by its 64b/66b descrambler history
     function bit starts(exp_word e, logic [63:0] d, logic [1:0] h, bit bs, bit fs, bit mk);
-      return e.wild || fits(e, -1, d, h, bs, fs, mk) ||
-             (e.has_alt && e.alt == d && e.header == h && e.block_start == bs && e.flit_start == fs && e.marker == mk) ||
-             (e.hunt_data.exists(e.number) && fits(e, e.number, d, h, bs, fs, mk));
-    endfunction
-
-    // The word under any hypothesis
-    function bit resembles(exp_word e, logic [63:0] d, logic [1:0] h, bit bs, bit fs, bit mk);
-      if (starts(e, d, h, bs, fs, mk))
-        return 1;
-      foreach (e.hunt_data[n])
-        if (fits(e, n, d, h, bs, fs, mk))
-          return 1;
-      return 0;
+      return e.wild || fits(e, d, h, bs, fs, mk) ||
+             (e.has_alt && e.alt == d && e.header == h && e.block_start == bs && e.flit_start == fs && e.marker == mk);
     endfunction
 
     // A word that opens a run of the next phase, past the current phase's words
@@ -1559,7 +1496,7 @@ package threadfin_pcs_model;
       if (i < m.expected.size() && m.expected[i].free)
         return 1;
       for (int n = 0; n < 64 && i < m.expected.size(); n++, i++)
-        if (!m.expected[i].wild && resembles(m.expected[i], d, h, bs, fs, mk))
+        if (!m.expected[i].wild && starts(m.expected[i], d, h, bs, fs, mk))
           return 1;
       return 0;
     endfunction
@@ -1582,7 +1519,7 @@ package threadfin_pcs_model;
       while (i < m.expected.size() && m.expected[i].free)
         i++;
       for (int n = 0; n < 16 && i < m.expected.size(); n++, i++)
-        if (!m.expected[i].wild && resembles(m.expected[i], d, h, bs, fs, mk))
+        if (!m.expected[i].wild && starts(m.expected[i], d, h, bs, fs, mk))
           return 1;
       return 0;
     endfunction
@@ -1661,41 +1598,18 @@ package threadfin_pcs_model;
       end
     endfunction
 
-    // A run starts with every hypothesis that its first word fits, and each word keeps those that it fits. The
-    // lane model is told the hypothesis once only one is left.
+    // The delivered word is expected word i, and the words before it were not written
     function exp_word commit(int l, int i, logic [63:0] d, logic [1:0] h, bit bs, bit fs, bit mk);
       exp_word e;
       lane_model m;
-      int kept[$];
-      bit fewer;
       m = lanes[l];
       e = m.expected[i];
       for (int n = 0; n <= i; n++)
         void'(m.expected.pop_front());
-      fewer = 0;
-      if (!in_run[l] || lane_run[l] != e.run) begin
+      if (!in_run[l] || lane_run[l] != e.run)
         run_first[l] = e.number;
-        m.live.delete();
-        m.live.push_back(-1);
-        if (e.hunt_data.exists(e.number))
-          m.live.push_back(e.number);
-        fewer = 1;
-      end
       in_run[l] = 1;
       lane_run[l] = e.run;
-      if (!e.wild && m.live.size() > 1) begin
-        foreach (m.live[j])
-          if (fits(e, m.live[j], d, h, bs, fs, mk) ||
-              (m.live[j] < 0 && e.has_alt && e.alt == d && e.header == h && e.block_start == bs &&
-               e.flit_start == fs && e.marker == mk))
-            kept.push_back(m.live[j]);
-        if (kept.size() > 0 && kept.size() < m.live.size()) begin
-          m.live = kept;
-          fewer = 1;
-        end
-      end
-      if (fewer && m.live.size() == 1)
-        m.settle(m.live[0], e.run);
       return e;
     endfunction
 
@@ -1706,7 +1620,7 @@ package threadfin_pcs_model;
       for (int i = 0; i < m.expected.size() && i < 400; i++) begin
         if (m.expected[i].phase != cur_phase || m.expected[i].wild)
           continue;
-        if (resembles(m.expected[i], d, h, bs, fs, mk)) begin
+        if (starts(m.expected[i], d, h, bs, fs, mk)) begin
           if (i > 0 && !m.expected[i - 1].may_start)
             error($sformatf("lane %0d: %0d expected words were skipped before %s", l, i, m.expected[i].show()));
           return commit(l, i, d, h, bs, fs, mk);

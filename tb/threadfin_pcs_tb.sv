@@ -127,6 +127,22 @@ module threadfin_pcs_tb;
   bit relock_figure = 0;
   int reset_phase = 0;
 
+  // retraining after a MODE write: the partner's stream and the words checked against it
+  int retrain_start = 0;
+  int retrain_lead = 0;
+  int retrain_checked = 240;
+  bit retrain_watch = 0;
+  bit retrain_after_sds = 0;
+  int retrain_index = 0;
+  logic [63:0] retrain_pre[LANES][$];
+  int retrain_data_seen[LANES];
+  int ts_words = 0;
+  int ts_wrong = 0;
+  int data_words = 0;
+  int data_wrong = 0;
+  int other_wrong = 0;
+  int ones_first = 0;
+
   // lane 0 bad header count by pin cycle, for the counter read
   int bad_count_cyc[$];
   int bad_count_val[$];
@@ -204,6 +220,10 @@ module threadfin_pcs_tb;
   // EIEOS early_gap cycles later instead (0 unless +early_gap is given). The training runs on well past the
   // flush, so that SDS is written.
   function automatic void early_stream(int n);
+    if (retrain_start > 0) begin
+      retrain_stream(n);
+      return;
+    end
     if (next_mode == 1) begin
       foreach (lanes[l]) begin
         lanes[l].set_rate(1, 1, 0, 0);
@@ -219,6 +239,142 @@ module threadfin_pcs_tb;
       lanes[l].push_junk(early_skew[l] * 64);
     end
     eth_stream(next_mode, early_periods, early_spacing, 50);
+  endfunction
+
+  // The partner retrains after the packet of cycle n. Lane 0's lock EIEOS starts in the word at the pins in
+  // cycle n + retrain_start and every other lane's up to two words later, each at a random bit offset. With
+  // retrain_lead above 0 an EIEOS and that many TS1 go ahead of it on the same boundary.
+  function automatic void retrain_stream(int n);
+    int step;
+    step = next_mode == 0 ? 2 : 1;
+    foreach (lanes[l]) begin
+      int at;
+      int first;
+      int offset;
+      at = n + retrain_start + (l == 0 ? 0 : step * $urandom_range(2));
+      first = n + 1 + int'(step == 2 && lanes[l].last_valid);
+      first += (at - first) % step;
+      // In 128b/130b the lane keeps a word every other cycle, from cycle first on.
+      lanes[l].set_rate(1, step, 1 - (first - n - 1), step == 2);
+      offset = retrain_lead > 0 ? $urandom_range(1, 62) : $urandom_range(63);
+      lanes[l].push_junk(64 * ((at - first) / step) + offset);
+      lanes[l].sent_plain.delete();
+      lanes[l].sent_kind.delete();
+      lanes[l].log_plain = 1;
+      retrain_pre[l].delete();
+      retrain_data_seen[l] = 0;
+    end
+    if (retrain_lead > 0) begin
+      push_all(unit(U_EIEOS));
+      repeat (retrain_lead) push_all(unit(U_TS));
+    end
+    push_all(unit(U_EIEOS));
+    repeat (8) push_all(unit(U_TS));
+    push_all(unit(U_SDS));
+    // enough data to run on past the next packet
+    if (next_mode == 0)
+      pcie_data(retrain_checked / 2 + 500, 16);
+    else
+      pcie_data(retrain_checked + 1000, 24);
+    retrain_watch = 1;
+    retrain_after_sds = 0;
+    retrain_index = 0;
+  endfunction
+
+  function automatic int retrain_least();
+    int least;
+    least = retrain_data_seen[0];
+    foreach (retrain_data_seen[l])
+      if (retrain_data_seen[l] < least)
+        least = retrain_data_seen[l];
+    return least;
+  endfunction
+
+  function automatic int sds_at(int l);
+    foreach (lanes[l].sent_kind[i])
+      if (lanes[l].sent_kind[i] == U_SDS)
+        return i;
+    return -1;
+  endfunction
+
+  // Words of the retraining against what the partner sent before scrambling. Pre-alignment words after the
+  // packet are the lane's training-set words up to SDS, which is held for the first aligned row, and each
+  // aligned row after that carries the next word of every lane. Aligned rows without marks are the drain.
+  function automatic void retrain_row(int n, bit al, logic [7:0] lv, logic [511:0] data, logic [7:0] mk);
+    if (!retrain_watch || lv == 0)
+      return;
+    if (!al) begin
+      if (!retrain_after_sds)
+        for (int j = 0; j < LANES; j++)
+          if (lv[j])
+            retrain_pre[pcs_checker::slot_lane(scoreboard.lane_map, j)].push_back(data[64 * j +: 64]);
+      return;
+    end
+
+    if (!retrain_after_sds) begin
+      if ((mk & lv) != lv)
+        return;
+      retrain_after_sds = 1;
+      for (int j = 0; j < LANES; j++) begin
+        int l;
+        int at;
+        int count;
+        if (!lv[j])
+          continue;
+        l = pcs_checker::slot_lane(scoreboard.lane_map, j);
+        at = sds_at(l);
+        count = retrain_pre[l].size();
+        if (data[64 * j +: 64] !== SDS_WORD) begin
+          other_wrong++;
+          fail($sformatf("cycle %0d: lane %0d mark row word %h is not SDS", n, l, data[64 * j +: 64]));
+        end
+        if (at < 0 || count > at) begin
+          other_wrong++;
+          fail($sformatf("cycle %0d: lane %0d delivered %0d words before SDS, the partner sent %0d", n, l, count, at));
+          continue;
+        end
+        if (count > 0 && lanes[l].sent_kind[at - count] == U_EIEOS && lanes[l].sent_plain[at - count] == '1) begin
+          ones_first++;
+          $display("cycle %0d: lane %0d first word after the relock is the all-ones word of an EIEOS, delivered as %h",
+                   n, l, retrain_pre[l][0]);
+        end
+        foreach (retrain_pre[l][i]) begin
+          logic [63:0] want;
+          want = lanes[l].sent_plain[at - count + i];
+          ts_words++;
+          if (retrain_pre[l][i] !== want) begin
+            ts_wrong++;
+            fail($sformatf("lane %0d training-set word %0d of %0d before SDS is %h, the partner sent %h", l,
+                           count - i, count, retrain_pre[l][i], want));
+          end
+        end
+      end
+      return;
+    end
+
+    for (int j = 0; j < LANES; j++) begin
+      int l;
+      int i;
+      logic [63:0] want;
+      if (!lv[j])
+        continue;
+      l = pcs_checker::slot_lane(scoreboard.lane_map, j);
+      i = sds_at(l) + 1 + retrain_index;
+      if (i >= lanes[l].sent_plain.size() || retrain_data_seen[l] >= retrain_checked)
+        continue;
+      want = lanes[l].sent_plain[i];
+      if (lanes[l].sent_kind[i] == U_DATA) begin
+        retrain_data_seen[l]++;
+        data_words++;
+        if (data[64 * j +: 64] !== want)
+          data_wrong++;
+      end else if (data[64 * j +: 64] !== want)
+        other_wrong++;
+      if (data[64 * j +: 64] !== want)
+        fail($sformatf("cycle %0d: lane %0d word %0d after SDS is %h, the partner sent %h", n, l, retrain_index + 1,
+                       data[64 * j +: 64], want));
+    end
+    retrain_index++;
   endfunction
 
   // Tasks drive the request stream 0.1 ns after the edge and read the ready sampled at the falling edge.
@@ -278,6 +434,7 @@ module threadfin_pcs_tb;
           fail($sformatf("cycle %0d: out_valid %b with out_lane_valid %b", n, out_valid, out_lane_valid));
         scoreboard.row(n, out_aligned, out_lane_valid, out_data, out_header, out_block_start, out_flit_start,
                        out_marker);
+        retrain_row(n, out_aligned, out_lane_valid, out_data, out_marker);
       end
     end
 
@@ -2430,6 +2587,82 @@ module threadfin_pcs_tb;
     finish_run();
   endtask
 
+  // One retraining after a MODE write of the present mode, with its counts of wrong words
+  task automatic retrain(int mode, int start, int lead);
+    string what;
+    int from_ts;
+    int from_ts_wrong;
+    int from_data;
+    int from_data_wrong;
+    int from_other;
+    int begin_cyc;
+    what = $sformatf("retrain_scramble, %s, EIEOS from a+%0d%s", mode == 0 ? "128b/130b" : "flit mode", start,
+                     lead > 0 ? $sformatf(" behind an EIEOS and %0d TS1", lead) : "");
+    from_ts = ts_words;
+    from_ts_wrong = ts_wrong;
+    from_data = data_words;
+    from_data_wrong = data_wrong;
+    from_other = other_wrong;
+    retrain_start = start;
+    retrain_lead = lead;
+    switch_mode(mode, 8'hFF, 1);
+    retrain_start = 0;
+    wait_relock(what);
+    check_relock(what);
+    begin_cyc = cyc;
+    while (retrain_least() < retrain_checked && cyc - begin_cyc < 3000)
+      @(posedge clk);
+    wait_cycles(20);
+    retrain_watch = 0;
+    if (!retrain_after_sds || retrain_least() < retrain_checked)
+      fail($sformatf("cycle %0d: %s: %0d data words of each lane expected after SDS", cyc, what, retrain_checked));
+    $display("%s: %0d of %0d training-set words and %0d of %0d data words wrong, %0d other", what,
+             ts_wrong - from_ts_wrong, ts_words - from_ts, data_wrong - from_data_wrong, data_words - from_data,
+             other_wrong - from_other);
+  endtask
+
+  // The partner retrains after a MODE write that keeps the mode, with its lock EIEOS at the pins from a+4 to
+  // a+11, while ctl_stop is high, and its SDS after ctl_stop has fallen. Every training-set word and every
+  // data word must be written as the partner sent it. The last four have a first EIEOS and five TS1 ahead of
+  // the lock EIEOS, so that an EIEOS on the lane's own boundary follows the pending lock, and its all-ones word
+  // is the first written word of some lanes.
+  task automatic run_retrain_scramble();
+    max_cycles = 40000;
+    // A faulty design still gives every count.
+    scoreboard.give_up = 1 << 30;
+    random_seeds();
+    set_rates(1, 1, 0);
+    random_prefix(2);
+    pcie_training(1, 8, 0);
+    pcie_data(2000, 24);
+    wait_aligned(phases.last, 3000, "retrain_scramble, flit link");
+    wait_cycles(200);
+    for (int start = 4; start <= 11; start++)
+      retrain(1, start, 0);
+    for (int start = 4; start <= 7; start++)
+      retrain(1, start, 5);
+
+    switch_mode(0, 8'hFF);
+    wait_until_cycle(switch_cycle + GAP);
+    set_rates(1, 2, 1);
+    random_prefix(2);
+    pcie_training(1, 8, 0);
+    pcie_data(1000, 16);
+    wait_relock("retrain_scramble, 128b/130b link");
+    check_relock("retrain_scramble, 128b/130b link");
+    wait_cycles(200);
+    for (int start = 4; start <= 11; start++)
+      retrain(0, start, 0);
+
+    $display("retrain_scramble: %0d of %0d training-set words and %0d of %0d data words wrong, %0d other wrong words",
+             ts_wrong, ts_words, data_wrong, data_words, other_wrong);
+    $display("retrain_scramble: %0d lanes wrote the all-ones word of an EIEOS first after the relock", ones_first);
+    if (ones_first == 0)
+      fail("retrain_scramble: no lane wrote the all-ones word of an EIEOS first after the relock");
+    scoreboard.give_up = 500;
+    finish_run();
+  endtask
+
   initial begin
     string names[$];
     int from;
@@ -2484,6 +2717,7 @@ module threadfin_pcs_tb;
       "reset_short": run_reset_short();
       "flit_offset": run_flit_offset();
       "relock_old_markers": run_relock_old_markers();
+      "retrain_scramble": run_retrain_scramble();
       default: begin
         fail($sformatf("unknown test %s", test));
         finish_now();
