@@ -380,5 +380,35 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - as r22
+   * - `r24 <r24_layout.rst>`_
+     - ``35fd2f6``
+     - ``pcs_lane_pair``
+     - make signoff: layout checks pass, bench checks fail on release 1.2's partition model
+     - +129.6
+     - 0
+     - +29.4 (SS), +12.4 (FF)
+     - 0
+     - 0
+     - 3,826
+   * - `r24 <r24_layout.rst>`_
+     - ``35fd2f6``
+     - ``threadfin_pcs``
+     - make signoff: every check passes but ``levels`` and ``record``
+     - +65.7
+     - 0
+     - +28.3 (SS), +10.3 (FF)
+     - 0
+     - 0
+     - 2,531
+   * - `r25 <r25_make_signoff.rst>`_
+     - ``35fd2f6``
+     - both, flat
+     - make signoff again on r24's databases at ``edb86d5``: SIGNOFF PASS at both levels
+     - +65.7 (top), flat +65.1
+     - 0
+     - +28.3 (SS), +10.3 (FF) (top); flat +29.3, +10.7
+     - 0
+     - 0
+     - as r24
 
 The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ and `r04 <r04_mutants.rst>`_.
