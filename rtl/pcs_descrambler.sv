@@ -197,9 +197,12 @@ module pcs_descrambler (
                              : kind_current == SET_TS1 ? ts1_balance : ts2_balance;
   end
 
-  // Scrambled symbols of the word
+  // Scrambled symbols of the word. A SKP word is left as received also when a stop before it makes the
+  // write path take it for data.
   always_comb begin
-    if (!ordered_set) begin
+    if (skp_word) begin
+      symbol_scrambled = '0;
+    end else if (!ordered_set) begin
       symbol_scrambled = '1;
     end else if (flit_mode && (sds || word_zeros || eieos_end)) begin
       symbol_scrambled = '0;

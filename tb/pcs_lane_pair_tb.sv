@@ -26,13 +26,15 @@ package pcs_lane_pair_tb_pkg;
 
   // One unit of a lane's stream. A near miss is the lock pattern with bit size inverted, a pad is filler up to
   // bit phase size of the word, a raw unit is size bits as given, and a mode unit switches the line code to
-  // mode size. A tagged unit records the cycle of the word that completes its first payload word.
+  // mode size. A tagged unit records the cycle of the word that completes its first payload word. A flit-mode
+  // SKP unit with cut above 0 meets ctl_stop over its first cut words.
   typedef struct {
     unit_kind_e kind;
     int size;
     logic [1:0] header;
     logic [255:0] payload;
     bit tag;
+    int cut;
   } unit_t;
 
   function automatic unit_t unit(unit_kind_e kind, int size = 0, logic [1:0] header = 2'b00);
@@ -42,6 +44,12 @@ package pcs_lane_pair_tb_pkg;
     u.header = header;
     u.payload = '0;
     u.tag = 0;
+    u.cut = 0;
+    return u;
+  endfunction
+
+  function automatic unit_t cut_unit(unit_t u, int words);
+    u.cut = words;
     return u;
   endfunction
 
@@ -105,6 +113,10 @@ package pcs_lane_pair_tb_pkg;
     longint v_words[$];
     int v_cycle;
 
+    // stream words that complete the stopped words of cut SKP units, and whether the word driven last is one
+    bit stop_word[longint];
+    bit stop_now;
+
     function new(logic [22:0] seed);
       this.seed = seed;
       mode = 1;
@@ -120,6 +132,7 @@ package pcs_lane_pair_tb_pkg;
       stall_from = 0;
       stall_until = 0;
       held = 0;
+      stop_now = 0;
       tag_cycle = -1;
       v_cycle = -1;
       gap_word = -1;
@@ -135,6 +148,7 @@ package pcs_lane_pair_tb_pkg;
       bits_queued = bits_driven;
       tag_words.delete();
       v_words.delete();
+      stop_word.delete();
       gap_word = -1;
     endfunction
 
@@ -253,6 +267,7 @@ package pcs_lane_pair_tb_pkg;
       logic [63:0] line[4];
       logic [511:0] bits;
       logic [127:0] plain;
+      logic [63:0] skp_word;
       int length;
       bits = '0;
       length = 0;
@@ -382,11 +397,21 @@ package pcs_lane_pair_tb_pkg;
                   keep_sent(plain[63:0], U_DATA, 63);
                 end
                 U_SKP: begin
-                  // header 1 asks for middle words that hold AAh in symbol 0 only
-                  put(bits, length, SKP_WORD, 64);
-                  for (int w = 1; w < u.size - 1; w++)
-                    put(bits, length, u.header[0] ? {line[1][63:8], 8'hAA} : SKP_WORD, 64);
-                  put(bits, length, {line[0][63:8], 8'hE1}, 64);
+                  // Header 1 asks for middle words that hold AAh in symbol 0 only. Of a cut set, the lane writes
+                  // the words after the stop that are not all AAh, as data and as sent.
+                  for (int w = 0; w < u.size; w++) begin
+                    if (w == u.size - 1)
+                      skp_word = {line[0][63:8], 8'hE1};
+                    else if (w > 0 && u.header[0])
+                      skp_word = {line[1][63:8], 8'hAA};
+                    else
+                      skp_word = SKP_WORD;
+                    put(bits, length, skp_word, 64);
+                    if (w < u.cut)
+                      stop_word[(bits_queued + 64 * w + 63) / 64] = 1;
+                    else if (u.cut > 0 && skp_word != SKP_WORD)
+                      keep_sent(skp_word, U_SKP, 64 * w + 63);
+                  end
                 end
                 default: $fatal(1, "unit %s has no flit form", u.kind.name());
               endcase
@@ -460,6 +485,7 @@ package pcs_lane_pair_tb_pkg;
       gap = gap_word >= 0 && bits_driven == 64 * gap_word + 64;
       if (gap)
         gap_word = -1;
+      stop_now = 0;
       if (buffered < 64 || held || (c >= stall_from && c < stall_until) || gap) begin
         last_valid = 0;
         return 0;
@@ -470,6 +496,7 @@ package pcs_lane_pair_tb_pkg;
         last_valid = 0;
         return 0;
       end
+      stop_now = stop_word.exists(bits_driven / 64);
       credit -= rate_den;
       last_valid = 1;
       if (tag_words.size() > 0 && tag_words[0] == bits_driven / 64) begin
@@ -791,6 +818,7 @@ module pcs_lane_pair_tb;
   function automatic void drive();
     logic [127:0] d;
     logic [1:0] v;
+    bit stop;
     bit cleared;
     bit misuse;
 
@@ -818,8 +846,10 @@ module pcs_lane_pair_tb;
     ctl_enable <= enable_level;
     if (stop_after_v > 0 && src[0].v_cycle == cyc)
       stop_v_from = cyc;
-    ctl_stop <= stop_level || (stop_v_from >= 0 && cyc >= stop_v_from && cyc < stop_v_from + stop_after_v);
-    stop_log[cyc] = stop_level || (stop_v_from >= 0 && cyc >= stop_v_from && cyc < stop_v_from + stop_after_v);
+    stop = stop_level || src[0].stop_now || src[1].stop_now ||
+           (stop_v_from >= 0 && cyc >= stop_v_from && cyc < stop_v_from + stop_after_v);
+    ctl_stop <= stop;
+    stop_log[cyc] = stop;
     ctl_flush <= flush_level || cyc == flush_at;
 
     // The ring is emptied at the end of the cycle after a flush or a reset, with the word written then.
@@ -3011,10 +3041,60 @@ module pcs_lane_pair_tb;
     src[1].held = 0;
   endtask
 
+  // Flit mode, lane 0 alone at full rate, locked at a phase and past SDS. SKP sets of 2 to 6 words meet
+  // ctl_stop over every word but the last, and sets whose middle words hold AAh in symbol 0 only meet it over
+  // their first word alone. The words of a set that pass are written as data, as sent. Data words and a whole
+  // SKP set after each cut set bring the flit count back to 0.
+  task automatic skp_cut_by_stop(int phase);
+    int v;
+    int skip[2];
+    int errors_seen;
+    string what;
+    foreach (src[l])
+      src[l].cut();
+    src[1].held = 1;
+    cycles(12);
+    unlock_lanes();
+    cycles(4);
+    clear_sent();
+
+    src[0].push_junk(64 * 4);
+    phase_to(0, phase);
+    src[0].push(unit(U_EIEOS));
+    repeat (2) src[0].push(unit(U_TS));
+    src[0].push(unit(U_SDS));
+    repeat (8) src[0].push(unit(U_DATA));
+    for (int k = 0; k < 10; k++) begin
+      int size;
+      int cut;
+      size = 2 + k % 5;
+      cut = k < 5 ? size - 1 : 1;
+      src[0].push(cut_unit(unit(U_SKP, size, 2'(k >= 5)), cut));
+      repeat (8 - (size - cut)) src[0].push(unit(U_DATA));
+      src[0].push(unit(U_SKP, 3));
+    end
+    repeat (8) src[0].push(unit(U_DATA));
+    src[0].push(unit(U_SKP, 3));
+    skip = '{skipped_words(1, phase, 0), 0};
+    what = $sformatf("flit mode, SKP sets cut by a stop, lock at phase %0d", phase);
+
+    wait_pattern(0, 400, v);
+    wait_idle(3000);
+
+    errors_seen = 0;
+    for (int c = v; c < cyc; c++)
+      errors_seen += seen(c, 0, 1);
+    if (errors_seen > 0)
+      fail($sformatf("%s: sts_error high in %0d cycles, so the stops cost lock", what, errors_seen));
+    drop_stopped(skip, '{0, 0});
+    compare_sent(what, '{-1, -1});
+    src[1].held = 0;
+  endtask
+
   // Written words against the words sent in both PCIe modes with stops: a lock EIEOS seen during a stop, with
   // and without a flush, stops of a locked lane in training sets and data, an EIEOS on the boundary of a
-  // pending lock in the cycles around its conversion, and a locked lane's EIEOS that meets a stop of one or two
-  // cycles at V.
+  // pending lock in the cycles around its conversion, a locked lane's EIEOS that meets a stop of one or two
+  // cycles at V, and flit-mode SKP sets cut by a stop.
   task automatic run_scramble_stop();
     int compared;
     int wrong;
@@ -3046,6 +3126,7 @@ module pcs_lane_pair_tb;
     int p130_plan[$] = '{2, 3, 12, 1, 21, 2, 33, 5, 47, 7, 63, 4,
                          101, 1, 117, 6, 140, 9, 163, 2, 188, 11, 214, 3};
     int phases[6] = '{44, 1, 62, 0, 63, 20};
+    int skp_phases[4] = '{0, 21, 44, 63};
     int locked_cases[14][5] = '{
       '{1, 20, 0, 1, 2},
       '{1, 20, 0, 2, 1},
@@ -3062,7 +3143,7 @@ module pcs_lane_pair_tb;
       '{0, 20, 20, 2, -1},
       '{0, 20, 0, 4, 0}
     };
-    max_cycles = cyc + 30000;
+    max_cycles = cyc + 36000;
     read_policy = '{1, 1};
     keep_reads = 1;
     foreach (src[l])
@@ -3110,6 +3191,14 @@ module pcs_lane_pair_tb;
                               locked_cases[i][4]);
     end
     report_sent("EIEOS with ctl_stop high from V on a locked lane", compared, wrong);
+
+    compared = sent_compared;
+    wrong = sent_wrong;
+    set_path_mode(1);
+    set_rates(1, 1, 0);
+    foreach (skp_phases[i])
+      skp_cut_by_stop(skp_phases[i]);
+    report_sent("SKP sets cut by a stop", compared, wrong);
 
     keep_reads = 0;
     foreach (src[l])
