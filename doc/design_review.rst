@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 A second review of the plan added cases S1 to S4, and a review of the power grid after the first routed partition added P1 to P3.
 Cases V1 to V3 were found after RTL freeze by the partition's own testbench and new cases of the top's, and each changed the RTL or the specification.
-Cases V4 to V11 were found in release 1.1, and V12 and V13 in release 1.2, by driving the block and the partition at their ports, and each changed the RTL and the documents.
+Cases V4 to V11 were found in release 1.1, V12 and V13 in release 1.2 and V14 in release 1.3, by driving the block and the partition at their ports, and each changed the RTL and the documents.
 Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run or script that covers it.
 Run names are the testbench's ``+test=`` values.
 
@@ -168,3 +168,8 @@ Run names are the testbench's ``+test=`` values.
      - medium
      - The count travels down the gearbox with the first followed word, and a pattern that stays on the boundary leaves it alone.
      - partition ``scramble_stop`` (in the ``stop`` run), top ``retrain_scramble``
+   * - V14
+     - After SDS in flit mode, a stop over the first words of a SKP ordered set left the write path to take the set's last word for data, and the descrambler XORed the keystream into it although it held the state (an E1h word ``3dd8bd1c5f83c2e1`` read back as ``4785118a12776a39``). Only a stop without a flush reaches it, which the spine never drives.
+     - low
+     - The descrambler leaves every word that its own SKP tracking marks as received, whether the write path drops it or writes it.
+     - partition ``scramble_stop`` (in the ``stop`` run)

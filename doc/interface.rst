@@ -585,7 +585,8 @@ Those words belong to the old lock, so they are descrambled with the state, set 
 
 In flit mode the words before SDS are 16-symbol ordered sets of two words, and the lane keeps a set phase that says whether a word is the first or the second of its set.
 The phase alternates with every followed word until the end of an EIEOS or a SKP word restarts it.
-The SKP and SDS rules of `Marks and sidecar`_ are applied here to the followed words, so a stop that cuts a SKP ordered set changes what is written (see `Stop and pending lock`_) but not the state.
+The SKP and SDS rules of `Marks and sidecar`_ are applied here to the followed words, so a stop that cuts a SKP ordered set changes what is written (see `Stop and pending lock`_) but neither the state nor the descrambling.
+A word of a SKP ordered set that is written as data after such a stop is written as received.
 Before SDS means from the first followed word up to and including the first followed SDS, which is the lane's first mark unless a stop kept it from being written.
 The rows are taken in order, and the first that fits decides.
 
@@ -596,7 +597,7 @@ The rows are taken in order, and the first that fits decides.
      - symbols descrambled
      - state after the word
      - next word
-   * - a word of a SKP ordered set (not written)
+   * - a word of a SKP ordered set, written or not
      - none
      - holds
      - first
@@ -703,7 +704,9 @@ A stop that starts before a new lock's first written word puts that word off to 
 
 A stop that cuts a flit-mode SKP ordered set leaves the SKP rules of `Marks and sidecar`_ to the words that pass, as if the words at the pins during the stop had not been received, and the descrambler still follows the whole set.
 When the set's first word passed, the lane goes on dropping words after the stop while their symbol 0 is AAh, and the set ends with the first word whose symbol 0 is not, which is dropped when it is E1h and written otherwise.
-When the stop covered the first word, a later all-AAh word of the set starts a new set, whose placement is checked after SDS, and when only the set's last word passes it is written as data.
+When the stop covered the first word, a later all-AAh word of the set starts a new set, whose placement is checked after SDS, and the other words of the set that pass are written as data.
+These are the set's last word and any middle word that holds AAh in symbol 0 only, and each is written as received (see `Descrambling`_).
+For example, when after SDS ``ctl_stop`` is high only in the cycle that completes the first word of a two-word set, the E1h word is written as a data word, counted in the flit count, and holds what the partner sent.
 
 Enable
 ^^^^^^
@@ -800,7 +803,7 @@ Reset, flush, stop, enable, a mode change with and without a flush, reads of an 
 A fault before a disable or a flush was run for bad headers in 128b/130b and 64b/66b, and before a disable for a missing marker in 256b/257b.
 Relock before the first mark was run with the boundary moved in flit mode, 128b/130b and 256b/257b, and with the pattern on the lane's own boundary in all four modes.
 A pattern across a disabled stretch was run in all four modes, and a pattern after a reset in flit mode.
-In 128b/130b and flit mode the descrambling was run across stops of a locked lane and after pending locks with and without a flush during the stop, and every written word was compared with the word sent, also when a pattern on the lane's own boundary follows a pending lock, and when a locked lane's pattern meets a stop of one, two or four cycles from V.
+In 128b/130b and flit mode the descrambling was run across stops of a locked lane and after pending locks with and without a flush during the stop, and every written word was compared with the word sent, also when a pattern on the lane's own boundary follows a pending lock, when a locked lane's pattern meets a stop of one, two or four cycles from V, and when a stop covers every word of a flit-mode SKP ordered set of 2 to 6 words but the last, or only the first word of a set whose middle words hold AAh in symbol 0 only.
 
 The following statements rest on reading the RTL only:
 
@@ -811,7 +814,7 @@ The following statements rest on reading the RTL only:
 * a ``ctl_flush`` in cycle v + 1 keeps the lane from taking a pattern seen with V as a lock, but not as a pending lock;
 * two patterns found by one compare, and a 128b/130b SKP ordered set without SKP_END at symbols 4 to 16;
 * a pending lock keeps the lane from taking a newer pattern, also in the cycle of its conversion;
-* the header, counts and marker check after a short stop that moves a locked lane's block boundary, a stop before a new lock's first written word, and a stop that cuts a flit-mode SKP ordered set;
+* the header, counts and marker check after a short stop that moves a locked lane's block boundary and a stop before a new lock's first written word, and the new set that a later all-AAh word starts when a stop covered a flit-mode SKP ordered set's first word;
 * 64b/66b control blocks and blocks with a bad header are descrambled like data blocks;
 * the flit count does not move during a stop;
 * a disabled lane cancels its pending lock and searches again from the words after ``ctl_enable`` rises;

@@ -227,6 +227,7 @@ At full rate the lane skips one or two words after the lock EIEOS before its fir
 The count travels down the gearbox with the first followed word, and the descrambler takes the skipped words as words of a training set and starts from the seed stepped once or twice, from registers that hold those two states of the seed.
 A pattern on the boundary that the lane already has leaves the count and the following alone.
 The descrambler keeps its own copy of the flit-mode SKP and SDS state over the followed words, because the write path applies those rules only to the words that it writes.
+A word that this copy marks as SKP is never descrambled, so the last word of a SKP ordered set whose first words a stop covered is written as data but as received.
 Threadfin-PCS interface, Descrambling, gives the word-by-word rules.
 
 64b/66b uses the self-synchronizing descrambler of x^58 + x^39 + 1.
