@@ -40,10 +40,10 @@ It may be set from 72 to 128 and is never overridden at instantiation.
 It is 72 in this release, the value that brings the design nearest its planned size.
 
 The plan's size of about 111,000 cells as placed was an estimate.
-Counted as placed by ``scripts/cell_count.tcl`` (standard cells with taps, ties and buffers, without fill and other physical-only cells), run r24 holds 135,491 cells: 28,902 in each partition and 19,883 in the spine, with the 8 SRAMs besides.
-Sign-off's own count (``all_levels_cells``) gives 119,407 for the same layouts; it counts by a rule of its own, which this document does not restate.
-The planned size is therefore corrected to about 135,000 cells as placed, at ``DESKEW_DEPTH`` 72, and nothing is padded or cut to meet a number.
-SLVT cells are 22.8% of each partition, 26.0% of the spine's own cells and 23.2% of all levels as placed, against the limit of 32%.
+Counted as placed by ``scripts/cell_count.tcl`` (standard cells with taps, ties and buffers, without fill and other physical-only cells), run r26 holds 136,696 cells: 29,194 in each partition and 19,920 in the spine, with the 8 SRAMs besides.
+Sign-off's own count (``all_levels_cells``) gives 120,655 for the same layouts; it counts by a rule of its own, which this document does not restate.
+The planned size is therefore corrected to about 137,000 cells as placed, at ``DESKEW_DEPTH`` 72, and nothing is padded or cut to meet a number.
+SLVT cells are 24.1% of each partition, 26.0% of the spine's own cells and 24.3% of all levels as placed, against the limit of 32%.
 
 Protocols
 =========

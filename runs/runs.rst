@@ -410,5 +410,25 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - as r24
+   * - `r26 <r26_make_signoff.rst>`_
+     - ``bdc323b``
+     - ``pcs_lane_pair``
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +78.5
+     - 0
+     - +23.6 (SS), +4.4 (FF)
+     - 0
+     - 0
+     - 3,862
+   * - `r26 <r26_make_signoff.rst>`_
+     - ``bdc323b``
+     - ``threadfin_pcs``, flat
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +57.3 (top), flat +57.3
+     - 0
+     - +26.1 (SS), +9.1 (FF) (top); flat +26.2, +11.6
+     - 0
+     - 0
+     - 2,562
 
 The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ and `r04 <r04_mutants.rst>`_.
