@@ -2,7 +2,7 @@
 Threadfin-PCS 1.4 release notes
 ===============================
 
-Release 1.4 of Threadfin-PCS is the block at the commit that adds these notes, built and signed off by run r26.
+Release 1.4 of Threadfin-PCS is the block at the commit that adds these notes, built by run r26 and signed off by runs r26 and r27.
 Run r26 is ``make signoff`` from a clean checkout at commit ``bdc323b``, which rebuilt both levels from the RTL to GDS with their ECO stages, and whose RTL and testbenches are those of this release.
 Release 1.3 was built by run r24, release 1.2 by run r22, release 1.1 by run r19 and release 1.0 by run r14.
 
@@ -11,8 +11,9 @@ Sign-off
 
 Both levels give SIGNOFF PASS in run r26, with 28 checks passed at the partition and 29 at the top, and every project script passes on the final layouts.
 Run r26 wrote its figures with ``--record``, because the new layouts moved them, so the record check was not compared.
+Run r27 is ``make signoff`` again on r26's databases at commit ``550e6ea``, whose changes are documents and run records. It built no stage again, and both levels give SIGNOFF PASS with the record check compared (29 checks at the partition and 30 at the top), with every project script passing and the same figures.
 
-The block is **signed off** by run r26.
+The block is **signed off** by runs r26 and r27.
 
 .. list-table:: Sign-off figures of run r26
    :header-rows: 1

@@ -27,6 +27,14 @@ Every project script passed::
 The record check was not compared, since ``--record`` wrote the new figures to ``runs/signoff.csv``.
 ``make views picture`` then built the hand-off views (runs/r26_views.txt) and the layout picture from r26's databases.
 
+Run r27 is ``make signoff NUM_CORES=10 JOBS=10 PAIR_SIGNOFF_JOBS=5`` in r26's checkout and build folder, moved to commit ``550e6ea``, which adds this record, r26's figures in runs/signoff.csv and the documents' figures from r26.
+No flow stage was built again, and it took 47 min::
+
+  pcs_lane_pair: SIGNOFF PASS pcs_lane_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  threadfin_pcs: SIGNOFF PASS threadfin_pcs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check passed at both levels (15 of 15 figures at the partition within 2% of r26's), and every project script gave r26's figures again.
+
 The new test
 ------------
 
@@ -53,7 +61,7 @@ The first miss on release 1.3::
   BENCH ERROR: cycle 14010: rd_data[lane 0] expected 41af281ff062bfe1, got 3bf28489bd961739
   flit mode, SKP sets cut by a stop, lock at phase 0: lane 0: 20 of 20 U_SKP words differ from the words sent
 
-The top bench passed unchanged on the new RTL, as did the CI run of commit ``363c380`` (``.ci/run`` in a clean clone with an empty home, 15 min).
+The top bench passed unchanged on the new RTL, as did the CI runs of commits ``363c380`` and ``550e6ea`` (``.ci/run`` in a clean clone with an empty home, about 15 min each).
 
 Figures before and after
 ------------------------

@@ -430,5 +430,15 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 2,562
+   * - `r27 <r26_make_signoff.rst>`_
+     - ``bdc323b``
+     - both, flat
+     - make signoff again on r26's databases at ``550e6ea``: SIGNOFF PASS at both levels, record compared
+     - +57.3 (top), flat +57.3
+     - 0
+     - +26.1 (SS), +9.1 (FF) (top); flat +26.2, +11.6
+     - 0
+     - 0
+     - as r26
 
 The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ and `r04 <r04_mutants.rst>`_.

@@ -9,7 +9,8 @@ It is built as four identical hardened lane-pair partitions (`pcs_lane_pair`, tw
 Release 1.4 is release 1.3 with one repair of the flit-mode descrambler: a word of a SKP ordered set is never descrambled, also when a stop over the set's first words leaves the lane to write the set's last word as data.
 Run r26, one `make signoff` from a clean checkout at commit `bdc323b`, built both levels to GDS with their ECO stages in 1 h 45 min, and gives **SIGNOFF PASS** for both `pcs_lane_pair` (28 checks) and `threadfin_pcs` (29 checks), with `make signoff` ending with status 0.
 Every project script passes on its layouts: flat timing of both levels at SS and FF in both modes, boundary skew (every partition edge within 26.5 ps), the partition budget check at all 1,408 ports, the IR sum (2.37% and 2.27% of 2.5%), scan shift, the four-state reset check, the floorplan checks, the cell count and the pin files.
-The design is signed off by run r26 ([runs/r26_make_signoff.rst](runs/r26_make_signoff.rst)). Release 1.4 ([doc/release.rst](doc/release.rst)) is built from r26's databases, and `make views` built its hand-off views from them.
+Run r27 ran `make signoff` again on r26's databases at commit `550e6ea`, whose changes after `bdc323b` are documents and run records, so it built no stage again and compared the figures with the record that r26 wrote: **SIGNOFF PASS** for both levels (29 checks at the partition and 30 at the top, the record check included), every project script passing with the same figures, and status 0.
+The design is signed off by runs r26 and r27 ([runs/r26_make_signoff.rst](runs/r26_make_signoff.rst)). Release 1.4 ([doc/release.rst](doc/release.rst)) is built from r26's databases, and `make views` built its hand-off views from them.
 
 ## Targets and results
 
@@ -18,7 +19,7 @@ Run r26 is `make signoff NUM_CORES=10 JOBS=10 PAIR_SIGNOFF_JOBS=5 SIGNOFF_FLAGS=
 
 | target | specification | result | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29 checks) | r26 |
+| sign-off | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29 checks); with the record compared 29 and 30 | r26, r27 |
 | clock, setup | 1.0 GHz at SS with 5% OCV and 30 ps | partition +78.5 ps, top +57.3 ps (sign-off); flat +57.3 ps | r26 |
 | hold | SS and FF, 8 ps | partition +23.6 ps (SS), +4.4 ps (FF); top +26.1 ps, +9.1 ps; flat +26.2 ps, +11.6 ps | r26 |
 | shift mode, 100 MHz | setup and hold | flat setup +6,607.3 ps (SS), hold +11.6 ps (FF) | r26 |
@@ -46,8 +47,8 @@ IR-drop figures rest on the SRAMs' estimated 2.0 mW each and their typical-only 
 
 ## Status
 
-Closed in r26: the repair of release 1.4 is in the RTL, with a test that fails on release 1.3 and passes now (partition `scramble_stop`, SKP sets cut by a stop: 80 of 398 compared words wrong on 1.3, none now), and the interface, the specification and the design review state the repaired behaviour.
-One `make signoff` from a clean checkout (r26) gives SIGNOFF PASS at both levels, with every project script passing and the figures recorded in runs/signoff.csv.
+Closed in r26 and r27: the repair of release 1.4 is in the RTL, with a test that fails on release 1.3 and passes now (partition `scramble_stop`, SKP sets cut by a stop: 80 of 398 compared words wrong on 1.3, none now), and the interface, the specification and the design review state the repaired behaviour.
+One `make signoff` from a clean checkout (r26) gives SIGNOFF PASS at both levels, with every project script passing and the figures recorded in runs/signoff.csv, and the same command on its databases at the documents' commit (r27) passes again with the record compared.
 The new layout needs no ECO script or metal patch of its own; the ECO stages are part of the flow that `make signoff` runs.
 `signoff/pending` is empty.
 
