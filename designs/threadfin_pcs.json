@@ -55,7 +55,7 @@
       "+test=skew",
       "+test=training,retrain_scramble",
       "+test=config",
-      "+test=reset,reset_outputs,reset_short",
+      "+test=reset,reset_outputs,reset_short,reset_errors",
       "+test=lock",
       "+test=realign,flit_offset +reset_cycles=2"
     ]

@@ -911,6 +911,8 @@ Ordering and collisions
      - the packet is lost without a response, and the first request word after the reset is taken as a header
    * - ``rst_n`` asserted while a response is held
      - the response is dropped, and ``cfg_rsp_valid`` is low from the cycle after ``rst_n`` is first sampled low
+   * - ``rst_n`` asserted while lanes drop their marks or a lane overflows
+     - the deskew errors, counted or still on their way to ``DESKEW_ERRORS``, are lost, and the register reads 0 after the reset until a deskew error in words that arrive after it
 
 Top registers (``target`` 0)
 ============================

@@ -168,6 +168,7 @@ package threadfin_pcs_model;
     bit marked[LANES];
     bit aligned;
     int errors;
+    int error_cyc[$];
     int most_held;
     episode episodes[$];
     int align_number;
@@ -389,6 +390,8 @@ package threadfin_pcs_model;
           pre[l] = pre[l] + held[l] + int'(wrote[l]) - int'(read);
           held[l] = 0;
           errors += int'(!ending);
+          if (!ending)
+            error_cyc.push_back(c);
         end else begin
           if (pre[l] > 0 && !(wrote[l] && !now_marked[l]))
             pre[l]--;
@@ -405,6 +408,8 @@ package threadfin_pcs_model;
           $error("model: lane %0d holds %0d words with a fill of %0d in pin cycle %0d", l, unread[l].size(), fill(l), c);
       end
       errors += int'(overflow);
+      if (overflow)
+        error_cyc.push_back(c);
       aligned = (aligned || align_now) && !ending;
     endfunction
   endclass

@@ -2441,6 +2441,65 @@ module threadfin_pcs_tb;
     finish_run();
   endtask
 
+  // Resets in a run of deskew errors. Lane 0 leads and lanes 1 to 7 trail it by SKEW_WORDS + 1 to SKEW_WORDS + 7
+  // words, so lane 0 drops its mark and then the trailing lanes drop theirs in consecutive cycles. The resets
+  // start 3 to 20 cycles after the first trailing lane's error at the pins, which spans the spine's pipeline from
+  // before the first of the errors reaches the counter to after the last, and DESKEW_ERRORS must read 0 after
+  // each. A last link without a reset counts all eight errors from 0.
+  task automatic run_reset_errors();
+    int skew[LANES];
+    int phase_bits[LANES];
+    int late[$];
+    int offsets[$];
+    int p;
+    int trailing;
+    max_cycles = 40000;
+    for (int offset = 3; offset <= 20; offset++)
+      offsets.push_back(offset);
+    foreach (phase_bits[l])
+      phase_bits[l] = 17;
+    skew[0] = 0;
+
+    for (int k = 0; k <= offsets.size(); k++) begin
+      late.delete();
+      for (int i = 1; i < LANES; i++)
+        late.push_back(SKEW_WORDS + i);
+      late.shuffle();
+      for (int l = 1; l < LANES; l++)
+        skew[l] = late[l - 1];
+      set_rates(1, 1, 0, 1);
+      skew_prefix(skew, phase_bits);
+      pcie_training(1, 8, 0);
+      pcie_data(900, 0);
+      p = phases.last;
+      if (k == offsets.size())
+        break;
+
+      while (phases.predictor[p].error_cyc.size() < 2)
+        @(posedge clk);
+      trailing = phases.predictor[p].error_cyc[1];
+      reset_at = trailing + offsets[k];
+      reset_len = 4;
+      if (reset_at < cyc + 3)
+        fail($sformatf("cycle %0d: reset_errors: a reset for cycle %0d is too late to schedule", cyc, reset_at));
+      wait_until_cycle(reset_at + reset_len + 4);
+      $display("reset_errors: reset in cycle %0d, %0d cycles after the first trailing lane's error, %0d errors before it",
+               reset_at, offsets[k], phases.predictor[p].errors);
+      expect_deskew_errors(0, $sformatf("after a reset %0d cycles into the errors", offsets[k]));
+      wait_cycles(20);
+    end
+
+    wait_idle(3000);
+    wait_cycles(60);
+    if (phases.predictor[p].error_cyc.size() != LANES)
+      fail($sformatf("reset_errors: the last link gives %0d errors, not %0d", phases.predictor[p].error_cyc.size(),
+                     LANES));
+    else if (phases.predictor[p].error_cyc[LANES - 1] - phases.predictor[p].error_cyc[1] != LANES - 2)
+      fail("reset_errors: the trailing lanes' errors are not in consecutive cycles");
+    expect_deskew_errors(LANES, "after a run of errors without a reset");
+    finish_run();
+  endtask
+
   // Resets of one cycle, which the block stretches to two: in aligned flit traffic at varied points, and in
   // aligned 64b/66b traffic followed by a flit link. No word from before a reset may come out after it, and
   // the lanes lock and align again.
@@ -2718,6 +2777,7 @@ module threadfin_pcs_tb;
       "flit_offset": run_flit_offset();
       "relock_old_markers": run_relock_old_markers();
       "retrain_scramble": run_retrain_scramble();
+      "reset_errors": run_reset_errors();
       default: begin
         fail($sformatf("unknown test %s", test));
         finish_now();
