@@ -440,5 +440,15 @@ Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - as r26
+   * - `r28 <r28_make_signoff.rst>`_
+     - ``bdc323b`` (checkout ``d846b16``)
+     - both, flat
+     - make signoff from a clean checkout with the top bench's ``reset_errors``: SIGNOFF PASS at both levels, record compared
+     - +78.5 (partition), +57.3 (top), flat +57.3
+     - 0
+     - +23.6, +4.4 (partition); +26.1, +9.1 (top); flat +26.2, +11.6
+     - 0
+     - 0
+     - as r26
 
 The testbench and mutation runs are recorded in `r03 <r03_bench_bring_up.rst>`_ and `r04 <r04_mutants.rst>`_.

@@ -11,6 +11,7 @@ Run r26, one `make signoff` from a clean checkout at commit `bdc323b`, built bot
 Every project script passes on its layouts: flat timing of both levels at SS and FF in both modes, boundary skew (every partition edge within 26.5 ps), the partition budget check at all 1,408 ports, the IR sum (2.37% and 2.27% of 2.5%), scan shift, the four-state reset check, the floorplan checks, the cell count and the pin files.
 Run r27 ran `make signoff` again on r26's databases at commit `550e6ea`, whose changes after `bdc323b` are documents and run records, so it built no stage again and compared the figures with the record that r26 wrote: **SIGNOFF PASS** for both levels (29 checks at the partition and 30 at the top, the record check included), every project script passing with the same figures, and status 0.
 The design is signed off by runs r26 and r27 ([runs/r26_make_signoff.rst](runs/r26_make_signoff.rst)). Release 1.4 ([doc/release.rst](doc/release.rst)) is built from r26's databases, and `make views` built its hand-off views from them.
+Since the release the top bench has one more test, `reset_errors`, which resets the block inside a run of deskew errors. Run r28, `make signoff` from a clean checkout at commit `d846b16` with that bench and the release's RTL, gives **SIGNOFF PASS** at both levels (29 and 30 checks, the record compared) with every project script passing and every figure as in r26 ([runs/r28_make_signoff.rst](runs/r28_make_signoff.rst)).
 
 ## Targets and results
 
@@ -19,7 +20,7 @@ Run r26 is `make signoff NUM_CORES=10 JOBS=10 PAIR_SIGNOFF_JOBS=5 SIGNOFF_FLAGS=
 
 | target | specification | result | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29 checks); with the record compared 29 and 30 | r26, r27 |
+| sign-off | SIGNOFF PASS at every level | partition PASS (28 checks), top PASS (29 checks); with the record compared 29 and 30 | r26, r27, r28 |
 | clock, setup | 1.0 GHz at SS with 5% OCV and 30 ps | partition +78.5 ps, top +57.3 ps (sign-off); flat +57.3 ps | r26 |
 | hold | SS and FF, 8 ps | partition +23.6 ps (SS), +4.4 ps (FF); top +26.1 ps, +9.1 ps; flat +26.2 ps, +11.6 ps | r26 |
 | shift mode, 100 MHz | setup and hold | flat setup +6,607.3 ps (SS), hold +11.6 ps (FF) | r26 |
@@ -40,12 +41,15 @@ Run r26 is `make signoff NUM_CORES=10 JOBS=10 PAIR_SIGNOFF_JOBS=5 SIGNOFF_FLAGS=
 | static IR drop | 2.5% per rail, 1.0% in a partition and 1.5% at the top | partition 0.89% and 0.96%, top 1.48% and 1.31%, both levels 2.37% and 2.27% | r26 |
 | slew, capacitance | Liberty's and 320 ps | 0 pins over at both levels | r26 |
 | routing | no overflow, no DRC | 0 and 0 at both levels | r26 |
-| mutants | 85% of all, 70% of control | top 93.3% and 90%; partition's own draw 93.3% and 100% | r26 |
+| mutants | 85% of all, 70% of control | top 93.3% and 90%; partition's own draw 93.3% and 100% | r26, r28 |
 | coverage | 90% of lines and branches | top 99.9% and 99.1%, partition 100% and 100% | r26 |
 
 IR-drop figures rest on the SRAMs' estimated 2.0 mW each and their typical-only timing view, so they and the SRAM paths' timing are estimates.
 
 ## Status
+
+Closed in r28: the spine's deskew error counter is tested across a reset. The top bench's `reset_errors` resets the block 3 to 20 cycles after the first of seven deskew errors in consecutive cycles, and `DESKEW_ERRORS` must read 0 after each reset. With the reset of the counter's increment register taken out of the RTL, 7 of those 18 resets leave a count of 1 and the bench fails, and on the RTL as it stands the bench passes.
+The interface's ordering table states that a reset loses the deskew errors in flight.
 
 Closed in r26 and r27: the repair of release 1.4 is in the RTL, with a test that fails on release 1.3 and passes now (partition `scramble_stop`, SKP sets cut by a stop: 80 of 398 compared words wrong on 1.3, none now), and the interface, the specification and the design review state the repaired behaviour.
 One `make signoff` from a clean checkout (r26) gives SIGNOFF PASS at both levels, with every project script passing and the figures recorded in runs/signoff.csv, and the same command on its databases at the documents' commit (r27) passes again with the record compared.
@@ -64,6 +68,7 @@ Noticed and left alone:
 - the pointer-loop slack in the integration notes (+297.5 ps) was measured on r24's layout and was not measured again on r26's; the partition's worst setup path in r26 (+78.5 ps) is outside the loop;
 - `AM_CODE`'s reset value stands for the marker M0 21h, M1 68h, M2 C1h, which is IEEE 802.3's PCS lane 0 marker with M0 and M2 swapped; the register is written by the die controller, and the value was left as it is;
 - between a false lock on a 64b/66b marker and the move to the first 256b/257b marker, the top bench's `relock_old_markers` accepts any word content, so only the relock bound and the words after the move are checked there;
+- the four-state reset check judges control outputs only and reads no register, so a register that a reset leaves unknown behind the configuration port is shown only by the benches;
 - about one crossing in five still goes round the inner partition through the strips on M2 and M3 rather than over it on M6 (run r11).
 
 ## Use
